@@ -6,7 +6,8 @@ Each finding below was shown with a concrete failing case, and its fix is now
 part of the plan and the interface specification. Findings R1 to R10 and M1 to
 M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
-layout runs, and their fixes are still open.
+layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
+the same way. L3 is still open.
 
 The last column names what shows the fix: a testbench run, one of the two
 protocol models (the tag life-cycle model and the pipeline model), the
@@ -203,8 +204,9 @@ project's scripts.
        returns per cycle when whole loads return as runs for one slice at a
        time.
      - serious
-     - 16 entries, which adds room for the backlog of one 8-return run to the
-       12 that the credit loop needs.
+     - Room for the backlog of one 8-return run on top of the credits that
+       the loop needs: 16 entries for the six-cycle loop, and 18 since the
+       pin register of L2 made the loop seven cycles long.
      - ``+test=burst``, ``+test=sustained``
    * - L1
      - The arm merge computes each slice's request ready from all four
@@ -213,20 +215,21 @@ project's scripts.
        logic. After the top's clock tree and global route it misses setup
        at SS by 274 ps (run T3).
      - serious
-     - Open. A request register beside each slice, with the ready to the
-       slice driven from a register, so that no path crosses two slices in
-       one cycle. The merge then needs two entries a slice to keep one
-       request a cycle from one slice.
-     - run T3
+     - A two-entry request buffer beside each slice, whose ready to the
+       slice is a register that is low only while both entries are full.
+       The arm's pick reads only the buffers, so no path crosses two slices
+       in one cycle, and one slice alone still moves a request every cycle.
+     - runs T3, T5, ``+test=sustained``, ``+test=random``
    * - L2
      - The link return pins feed the linking of the per-slice ingress queues
        directly, about nine levels with their fan-out against the 535 ps
        that the link budget leaves, and about 2,700 endpoints miss.
      - serious
-     - Open. Link the queues a cycle after the ingress register, or keep a
-       tail pointer per slice, with the added cycle checked against the
-       wake latency budget.
-     - run T3
+     - A pin register for each lane, so that allocation, linking and the
+       pick start from registers. The wake latency becomes seven cycles,
+       the specification's limit, and the credit loop seven cycles, so the
+       ingress buffer grows to 18 entries (D6).
+     - runs T3, T5, ``+test=latency``, ``+test=burst``
    * - L3
      - The descriptor regfile macros take their supply through 45 M4 stripes
        8.36 um long that cross only one or two M5 straps of each net, so
@@ -238,3 +241,33 @@ project's scripts.
        rows under a strap. Straps at a 1.08 um pitch alone gave 0.46% and
        0.73%, with the worst points moved to those buffers.
      - runs B3, B4 and X1, ``signoff`` ir
+   * - L4
+     - With L1's request buffers beside each slice and the arm's pick toward
+       the junction, one slice alone keeps one request a cycle only if the
+       pick's pop comes back about 500 um in the cycle of the pick. With the
+       pop a cycle late, the buffer fills and the slice stalls every third
+       cycle (0.67 requests a cycle).
+     - serious
+     - The buffers sit with the arm's pick, so the pop is local, and the
+       long wire lies between the slice's registered request pins and the
+       buffer's ready register, inside the 300 ps budgets of those pins.
+     - run T5
+   * - L5
+     - With the seven-cycle credit loop and the link at its slowest,
+       alternating loads of 3 and 4 lines returned as runs for one slice at
+       a time move about 1.75 returns a cycle with 18 entries. The same
+       holds for 16 entries and the six-cycle loop.
+     - minor
+     - None. Runs of 8 and returns spread over two or more slices keep 2.0
+       returns a cycle, which is what the specification asks, and the plan
+       states the lower figure for mixed runs. 20 entries would cover them
+       at the cost of a 22:1 lane select.
+     - ``+test=burst``, ``+test=sustained``
+   * - L6
+     - The interface promised round-robin over all eight slices, while the
+       merge picks round-robin within each arm and alternates between the
+       arms, so with five slices busy one slice can get half the requests.
+     - minor
+     - The interface states the two-level rule, the one-in-eight share that
+       it keeps, and that the order beyond that share is free.
+     - ``+test=random``

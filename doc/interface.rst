@@ -127,9 +127,12 @@ A return on lane ``i`` is accepted in a cycle in which ``link_rtn_valid[i]`` and
 ``link_rtn_ready`` are both high. The link holds a credit counter, which it
 clears when ``rst_n`` is asserted, and sends a return only against a credit that
 it holds: each accepted return uses one credit, and each set bit of
-``link_rtn_credit`` gives one back. After reset the ingress returns its 16
+``link_rtn_credit`` gives one back. After reset the ingress returns its 18
 credits, two per cycle, and from then on one for each entry that leaves the
 ingress buffer. Both lanes may carry returns for the same slice in one cycle.
+The ingress sustains two returns per cycle while the returns spread over at
+least two slices and the link uses each credit within the four cycles that its
+contract allows.
 
 A return is accepted whatever its tag holds. Returns for one slice are delivered
 to the slice in the order in which they were accepted, lane 0 ahead of lane 1
@@ -151,8 +154,11 @@ A request is transferred in a cycle in which ``link_req_valid`` and
 until then. The slice request format is given under the slice ports. The link
 answers every request with exactly two returns, one for each half, whose tag is
 ``{slice, warp, group, block, line, half}`` taken from the request and whose
-data is the line's 16-byte half. The merge is round-robin over the eight slices,
-so each slice that keeps a request waiting gets at least one request in eight.
+data is the line's 16-byte half. The merge is round-robin among the four slices
+of each arm (slices 0 to 3 and slices 4 to 7), and alternates between the two
+arms while both hold a request. A slice that keeps requests waiting therefore
+gets at least one request in eight over any long run. The order of requests
+from different slices is otherwise free.
 
 SM ports, for each slice N from 0 to 7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +383,7 @@ included. When every line of consecutive loads falls in one bank pair (for
 example masks with lines 0 and 2 active alternating with masks with lines 1
 and 3 active), that pair is busy in every cycle, and the drain can fall behind
 the returns while such traffic lasts. The last return of a group that reaches the slice while nothing else
-competes produces the group's wake six cycles after the link return port
+competes produces the group's wake seven cycles after the link return port
 accepted it, counted from
 the cycle in which ``link_rtn_valid`` was sampled high to the cycle in which
 ``sm_wake_valid`` is high.
@@ -410,7 +416,7 @@ Return write and drain read of one bank      The drain read wins and the return 
 Descriptor read by the drain and by a return The drain's read wins
 Descriptor read and write of one entry       The read returns the old contents
 Two returns for one slice in one cycle       Lane 0's is delivered first, lane 1's one cycle later
-Merge of several slices' requests            Round-robin over the slices
+Merge of several slices' requests            Round-robin within each arm, arms alternate
 Register access during BIST                  Served normally
 ``rst_n`` alone, ``reg_rst_n`` alone         As in Clocks, resets and modes
 ============================================ ==================================================
@@ -424,10 +430,9 @@ The link layer
   count while ``rst_n`` is asserted,
 * can send a return against a returned credit no earlier than the cycle
   after the cycle in which the credit bit is high, and no later than the
-  fourth cycle after it, which makes the credit loop at most six cycles long
-  (a slower link gets less than two returns per cycle). A return sent in the
-  same cycle as its credit bit can take an entry that is still held, and is
-  lost,
+  fourth cycle after it, which makes the credit loop at most seven cycles
+  long (a slower link gets less than two returns per cycle). The outcome of
+  a return sent in the same cycle as its credit bit is not specified,
 * answers each request with exactly two returns, one for each half, tagged as
   above, in any order and at any time,
 * discards every request that it holds and every return that it still owes

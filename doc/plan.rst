@@ -20,8 +20,9 @@ its issue buffer until tagging can give it the lowest free group of the warp
 and a free block of eight buffer slots. Tagging writes the load's descriptor
 (destination, lane mask, block, warp) into the descriptor store and then emits
 one line request per active line, one per cycle. Each request adds 2 to the
-group's counter. The top merges the requests of all eight slices round-robin
-onto the link request port and adds the slice number.
+group's counter. The top merges the requests of the four slices of each arm
+round-robin, alternates between the two arms onto the link request port, and
+adds the slice number.
 
 The link answers each request with two 128-bit returns, one per half line, in
 any order. The top takes up to two returns per cycle into its ingress buffer,
@@ -38,7 +39,7 @@ block are free again.
 One link request gives two returns, so one request per cycle on the request
 port balances two returns per cycle on the return port. You can expect two
 returns per cycle as long as the returns spread over at least two slices, and
-a wake six cycles after a group's last return is accepted at the link port.
+a wake seven cycles after a group's last return is accepted at the link port.
 
 Units
 -----
@@ -101,7 +102,7 @@ The top's RTL is under ``rtl/top/``, with ``rlq_top`` as its integration.
      - Job
    * - Link return ingress
      - ``rlq_ingress``
-     - Writes up to two returns per cycle into one 16-entry buffer with a
+     - Writes up to two returns per cycle into one 18-entry buffer with a
        queue per slice, and returns credits to the link
    * - Return crossbar
      - ``rlq_crossbar``, ``rlq_xbar_final``
@@ -110,8 +111,9 @@ The top's RTL is under ``rtl/top/``, with ``rlq_top`` as its integration.
        beside that slice
    * - Request merge
      - ``rlq_req_merge_arm``, ``rlq_req_merge``
-     - Merges the four slices of each arm round-robin, then alternates
-       between the arms at the junction, and adds the slice field
+     - Buffers each slice's requests in two entries beside it, merges the
+       four buffers of each arm round-robin, then alternates between the
+       arms at the junction, and adds the slice field
    * - Register block
      - ``rlq_reg_port``, ``rlq_reg_port_core``, ``rlq_reg_block``
      - Four-phase register port on ``reg_clk``, synchronized into ``clk``.
@@ -123,10 +125,10 @@ The top's RTL is under ``rtl/top/``, with ``rlq_top`` as its integration.
 Return pipeline
 ---------------
 
-The pipeline has six register edges from the link return pins to the SM port.
-E1 and E2 are in the top, E3 to E6 in the slice. Cycle 0 is the cycle in which
-the link presents the return, and edge E1 ends it. Each later edge ends the
-next cycle.
+The pipeline has seven register edges from the link return pins to the SM
+port. E0 to E2 are in the top, E3 to E6 in the slice. Cycle 0 is the cycle in
+which the link presents the return, and edge E0 ends it. Each later edge ends
+the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -136,49 +138,55 @@ next cycle.
      - Ends cycle
      - Place
      - Work
-   * - E1
+   * - E0
      - 0
      - Top, link return pins
-     - The return is written into the ingress buffer, and the crossbar
-       registers its pick for cycle 1.
-   * - E2
+     - Pin register of each lane (valid, data and tag).
+   * - E1
      - 1
+     - Top, junction
+     - The return is written into the ingress buffer and linked into its
+       slice's queue, and the crossbar registers its pick for cycle 2.
+   * - E2
+     - 2
      - Top, spine beside the slice
      - The picked return is read out of the buffer and crosses up to about
        500 um of spine into the E2 register beside the slice.
    * - E3
-     - 2
+     - 3
      - Slice, spine pins
      - Return input register, loaded straight from the pins.
    * - E4
-     - 3
+     - 4
      - Slice
-     - In cycle 3 the counter and the block of the return's group are read
+     - In cycle 4 the counter and the block of the return's group are read
        and compared with ``slot[9:3]``, the drop decision is made and the new count
        is formed. At E4 the counter is written, the return enters its bank's
        write buffer, the completion flag is registered and the group's
        descriptor is read early.
    * - E5
-     - 4
+     - 5
      - Slice
      - The drain takes the completed group straight from the early descriptor
        read and reads the first active line from both banks of its pair.
    * - E6
-     - 5
+     - 6
      - Slice, SM pins
      - The drain port register and the wake register are loaded.
 
 The crossbar forms each cycle's pick in the cycle before, from the queue state
 that remains after that cycle's pop and from the valid and slice bits of both
-lanes at the pins. It registers the two winning slices and their head entries
+lanes in the pin register. It registers the two winning slices and their head entries
 as one-hot selects. A return that wins in the cycle after it arrives is also
-held in an arrival register of its lane. In cycle 1 the lanes are then a
-register, its fan-out and an AND-OR select over the 16 entries and the two
+held in an arrival register of its lane. In cycle 2 the lanes are then a
+register, its fan-out and an AND-OR select over the 18 entries and the two
 arrival registers, followed by the spine wire.
 
-The wake is high at the SM port in cycle 6, so the uncontended latency is six
-cycles against the specification's seven, and the plan keeps the seventh cycle
-as margin. The cases below are contention. They add cycles, and the
+The wake is high at the SM port in cycle 7, so the uncontended latency is
+seven cycles, the specification's limit. The pin register E0 takes the cycle
+that was kept as margin, because the link's 380 ps input delay left too
+little of the cycle for the buffer's allocation and queue linking (review
+row L2). The cases below are contention. They add cycles, and the
 seven-cycle limit does not cover them.
 
 .. list-table::
@@ -328,12 +336,15 @@ Queue depths
      - Depth
      - Reason
    * - Ingress buffer (top)
-     - 16 returns
-     - 2 returns per cycle over the 6-cycle credit loop need 12 credits. A
+     - 18 returns
+     - 2 returns per cycle over the 7-cycle credit loop need 14 credits. A
        whole 8-return load for one slice arrives at two per cycle and leaves
-       at one per cycle, which leaves a backlog of 4. With 12 entries alone,
-       loads returned as runs for one slice at a time move only 1.6 returns
-       per cycle.
+       at one per cycle, which leaves a backlog of 4. With the loop's credits
+       alone, loads returned as runs for one slice at a time move only about
+       1.6 returns per cycle. With 18 entries, runs of 8 move 2.0 returns
+       per cycle at any link latency, but runs of mixed length (loads of 3
+       and 4 lines) can fall to about 1.75 with the slowest link (review
+       row L5).
    * - Issue buffer
      - 2 loads
      - ``sm_iss_ready`` comes from a register that cannot see
@@ -367,8 +378,8 @@ current group, so one-line loads drain at one beat per cycle.
 Credit loop
 ~~~~~~~~~~~
 
-A credit that the link uses in cycle 0 can be used again in cycle 6 at the
-earliest.
+A credit that the link uses in cycle 0 can be used again in cycle 4 at the
+earliest and in cycle 7 with the slowest link that the contract allows.
 
 .. list-table::
    :header-rows: 1
@@ -377,34 +388,39 @@ earliest.
    * - Cycle
      - Step
    * - 0
-     - Link send. The link presents a return against a credit, and E1 writes
-       it into the ingress buffer at the end of the cycle.
+     - Link send. The link presents a return against a credit, and E0
+       registers it at the pins.
    * - 1
+     - E1 writes the return into the ingress buffer.
+   * - 2
      - Pick. The entry picked at E1 leaves the buffer at E2. The pick is a
        register, so the credit register is loaded from it at the same edge.
-   * - 2
+   * - 3
      - The credit is on ``link_rtn_credit``.
-   * - 3 to 5
+   * - 4 to 6
      - The link's own latency, from seeing the credit to presenting the next
-       return with it. This plan takes it as three cycles.
-   * - 6
+       return with it, taken here at the contract's slowest, three cycles.
+   * - 7
      - The link presents the next return against the same credit.
 
-At two returns per cycle, 2 x 6 = 12 credits are in the loop at any time. The
-ingress adds 4 entries for the backlog of a same-slice run, which gives 16.
-After reset the ingress returns its 16 credits two per cycle. Credits of freed
+At two returns per cycle, 2 x 7 = 14 credits are in the loop at any time. The
+ingress adds 4 entries for the backlog of a same-slice run, which gives 18. A
+return in the pin register always finds a free entry, because the link
+holds no more credits than there are free entries.
+
+After reset the ingress returns its 18 credits two per cycle. Credits of freed
 entries share the two bits with them, so until the reset credits are out a
 freed entry's credit can wait some cycles.
 
-A freed entry joins the free pool at E2 and the write pointers take it at E3.
-Its credit is on ``link_rtn_credit`` in cycle 2, so the link cannot send
-against it before the pointers hold it.
+A freed entry joins the free pool at E2 and the write pointers take it one
+edge later. Its credit is on ``link_rtn_credit`` in cycle 3, so the link
+cannot send against it before the pointers hold it.
 
 Counter loop
 ~~~~~~~~~~~~
 
 The group counter update is a one-cycle loop, because back-to-back returns to
-one group cannot stall at full rate. In cycle 3 the loop reads the count of
+one group cannot stall at full rate. In cycle 4 the loop reads the count of
 the return's group through a 64G:1 select (128:1 at G = 2), subtracts 1 (or adds 1 when tagging
 increments the same group in that cycle), checks the drop conditions and
 decodes the write to one of 64G rows, which are written at E4. An increment of
@@ -502,14 +518,16 @@ on the macros and 28 ps of setup uncertainty. Hold is judged at FF and SS with
    * - Path
      - Budget at SS
      - Note
-   * - Link input to the ingress buffer and the pick registers
+   * - Link input to the pin register E0
      - 943 - 380 - 28 = 535 ps
-     - The ingress entries are written straight from the pins. The pick for
-       the next cycle takes the valid and slice bits in its last six logic
-       levels.
+     - A flip-flop per pin at the notch edge, with one clock gate per lane
+       for its data and tag.
+   * - Pin register to the ingress buffer and the pick registers
+     - 915 ps
+     - Allocation, queue linking and the pick for the next cycle.
    * - Ingress buffer to E2
      - 915 ps
-     - Select fan-out, 18:1 AND-OR and up to about 500 um of spine, buffered
+     - Select fan-out, 20:1 AND-OR and up to about 500 um of spine, buffered
        on M3 to M6.
    * - Counter loop
      - 915 ps
@@ -601,10 +619,13 @@ across both levels checks them.
    * - ``req_valid``, ``req_data``, ``req_ready``
      - out, in
      - 300 ps
-     - The arm's merge holds each slice's request in a register that can sit
-       a few slice widths along the spine, so the top needs the longer wire.
-       ``req_ready`` depends only on the top's registers, and the slice's
-       request register is at the pins.
+     - The arm's merge writes each slice's request into a two-entry buffer,
+       and ``req_ready`` is a register of that buffer, low only while both
+       entries are full. The buffers sit with the arm's round-robin pick
+       toward the junction, so that a pop reaches its buffer in the cycle of
+       the pick, and no path runs from one slice's request pins to another's
+       (review rows L1 and L4). The request pins and the ready register are
+       then up to about 500 um apart, which needs the longer wire budget.
    * - ``bist_start``, ``bist_busy``, ``bist_fail``, ``rtn_drop``
      - in, out
      - 300 ps
@@ -769,13 +790,16 @@ The spine is about 50 um wide and runs along both inner notch edges. The two
 spines meet at the junction on the notch's inner corner, which holds the
 ingress buffer, the crossbar pick, the last stage of the request merge and the
 register block, spread some tens of um along each arm. Beside each slice, the
-spine holds that slice's crossbar select and E2 register, its reset register
-and the registers for its BIST and drop signals. Each arm's request merge also
-sits in its spine.
+spine holds that slice's crossbar select and E2 register, its reset
+register and the registers for its BIST and drop signals. Each arm's request
+buffers, round-robin pick and arm register sit in its spine toward the
+junction.
 
-Only the two return lanes (about 300 wires) run the length of each arm, and
-requests are merged within the arm. With scan, BIST and reset wires this is
-about 500 wires per arm. Horizontal runs use M4 and M6, vertical runs M3 and
+The two return lanes (about 300 wires) run the length of each arm, and each
+slice's request bus (about 95 wires) runs from the slice to its arm's request
+buffers. With scan, BIST and reset wires this is about 500 wires along most of
+an arm and up to about 880 just outside the junction, where all four request
+buses of the arm meet. Global routing of the top shows no overflow there. Horizontal runs use M4 and M6, vertical runs M3 and
 M5, and M7 is left mostly to power.
 
 Link return pins are on the horizontal inner notch edge and link request pins

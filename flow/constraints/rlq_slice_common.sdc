@@ -32,7 +32,11 @@ set_load 4 [all_outputs]
 #   sm_* in and out 500 ps: the top port's 470 ps plus 30 ps through the top's
 #     port strip, so drain and wake registers keep 415 ps to the pin.
 # The minimum input delay of 20 ps is the fastest clock to output of the
-# launching register in the top.
+# launching register in the top. The sm_* inputs are the exception: they
+# pass the top unregistered and are timed there from the top's mean clock
+# arrival, about 350 ps later than the slice's at SS, and the 5% derate on
+# that longer clock path takes up to 83 ps of hold (run T4). Their minimum
+# of -80 ps makes the slice keep that margin itself.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -60,7 +64,7 @@ set_output_delay {*}$outside -min 0 [get_ports {bist_busy bist_fail[*]}]
 
 # SM issue
 set_input_delay {*}$outside -max 500 [get_ports {sm_iss_valid sm_iss_warp[*] sm_iss_dest[*] sm_iss_mask[*] sm_iss_addr[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {sm_iss_valid sm_iss_warp[*] sm_iss_dest[*] sm_iss_mask[*] sm_iss_addr[*]}]
+set_input_delay {*}$outside -min -80 [get_ports {sm_iss_valid sm_iss_warp[*] sm_iss_dest[*] sm_iss_mask[*] sm_iss_addr[*]}]
 set_output_delay {*}$outside -max 500 [get_ports sm_iss_ready]
 set_output_delay {*}$outside -min 0 [get_ports sm_iss_ready]
 
@@ -68,6 +72,6 @@ set_output_delay {*}$outside -min 0 [get_ports sm_iss_ready]
 set_output_delay {*}$outside -max 500 [get_ports {sm_drn_valid sm_drn_data[*] sm_drn_warp[*] sm_drn_dest[*] sm_drn_line[*] sm_drn_lanes[*] sm_drn_last}]
 set_output_delay {*}$outside -min 0 [get_ports {sm_drn_valid sm_drn_data[*] sm_drn_warp[*] sm_drn_dest[*] sm_drn_line[*] sm_drn_lanes[*] sm_drn_last}]
 set_input_delay {*}$outside -max 500 [get_ports sm_drn_ready]
-set_input_delay {*}$outside -min 20 [get_ports sm_drn_ready]
+set_input_delay {*}$outside -min -80 [get_ports sm_drn_ready]
 set_output_delay {*}$outside -max 500 [get_ports {sm_wake_valid sm_wake_warp[*] sm_wake_group[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sm_wake_valid sm_wake_warp[*] sm_wake_group[*]}]

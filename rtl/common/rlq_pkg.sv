@@ -38,8 +38,8 @@ package rlq_pkg;
   localparam int BUFFER_MACROS = 8;
   localparam int SLICE_MACROS = 10;
 
-  // ingress buffer entries: two returns a cycle over a 6-cycle credit loop,
+  // ingress buffer entries: two returns a cycle over a 7-cycle credit loop,
   // plus the backlog of one 8-return load for a single slice
-  localparam int INGRESS_ENTRIES = 16;
+  localparam int INGRESS_ENTRIES = 18;
 
 endpackage

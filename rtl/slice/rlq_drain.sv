@@ -311,11 +311,11 @@ module rlq_drain
   logic       skid_pop;
   logic       skid_push;
   logic [1:0] skid_load;
-  logic       skid_shift;
+  logic       skid_full;
 
   assign skid_pop = consume & (skid_count != 2'd0);
   assign skid_push = inflight_valid & ~(consume & (skid_count == 2'd0));
-  assign skid_shift = skid_pop & (skid_count == 2'd2);
+  assign skid_full = skid_count == 2'd2;
 
   always_comb begin
     skid_load = '0;
@@ -342,9 +342,12 @@ module rlq_drain
     item_t        item_q;
     logic [255:0] data_q;
 
+    // Select entry 0's source from the count alone. Entry 0 is loaded while
+    // both are full only when it pops, so sm_drn_ready reaches the gate
+    // enables and never the 256-bit select.
     always_ff @(posedge skid_clk) begin
-      item_q <= (s == 0 && skid_shift) ? skid_item[1] : inflight;
-      data_q <= (s == 0 && skid_shift) ? skid_data[1] : buf_rd_data;
+      item_q <= (s == 0 && skid_full) ? skid_item[1] : inflight;
+      data_q <= (s == 0 && skid_full) ? skid_data[1] : buf_rd_data;
     end
 
     assign skid_item[s] = item_q;

@@ -50,6 +50,40 @@ module rlq_ingress
     end
   endfunction
 
+  // Pin registers
+  // Every return is registered at the pins before it is allocated and
+  // linked, so that the link's input delay is followed by one flop stage
+  // only. The credit count covers this stage, since a return held here
+  // always has a free entry waiting for it.
+  logic [1:0]                 rtn_valid;
+  logic [2*HALF_BITS-1:0]     rtn_data;
+  logic [2*LINK_TAG_BITS-1:0] rtn_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rtn_valid <= '0;
+    end else begin
+      rtn_valid <= link_rtn_valid & {2{link_rtn_ready}};
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_pin
+    logic pin_clk;
+
+    rlq_clock_gate u_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (link_rtn_valid[k]),
+      .scan_en (scan_en),
+      .gclk    (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
+      rtn_data[k*HALF_BITS +: HALF_BITS] <= link_rtn_data[k*HALF_BITS +: HALF_BITS];
+      rtn_tag[k*LINK_TAG_BITS +: LINK_TAG_BITS] <= link_rtn_tag[k*LINK_TAG_BITS +: LINK_TAG_BITS];
+    end
+  end
+
   // split the two lanes
   logic [1:0]                   accept;
   logic [1:0][RTN_TAG_BITS-1:0] lane_tag;
@@ -57,12 +91,12 @@ module rlq_ingress
   logic [1:0][2:0]              lane_slice_index;
   logic [1:0][SLICES-1:0]       lane_slice;
 
-  assign accept = link_rtn_valid & {2{link_rtn_ready}};
+  assign accept = rtn_valid;
 
   for (genvar k = 0; k < 2; k++) begin : g_lane
-    assign lane_data[k] = link_rtn_data[k*HALF_BITS +: HALF_BITS];
-    assign lane_tag[k] = link_rtn_tag[k*LINK_TAG_BITS +: RTN_TAG_BITS];
-    assign lane_slice_index[k] = link_rtn_tag[k*LINK_TAG_BITS+RTN_TAG_BITS +: 3];
+    assign lane_data[k] = rtn_data[k*HALF_BITS +: HALF_BITS];
+    assign lane_tag[k] = rtn_tag[k*LINK_TAG_BITS +: RTN_TAG_BITS];
+    assign lane_slice_index[k] = rtn_tag[k*LINK_TAG_BITS+RTN_TAG_BITS +: 3];
 
     for (genvar s = 0; s < SLICES; s++) begin : g_decode
       assign lane_slice[k][s] = lane_slice_index[k] == 3'(s);

@@ -5,7 +5,13 @@ package rlq_ref_pkg;
   localparam int WARPS = rlq_pkg::WARPS;
   localparam int GROUPS = rlq_pkg::GROUPS;
   localparam int BLOCKS = rlq_pkg::BLOCKS;
-  localparam int CREDITS = rlq_pkg::INGRESS_ENTRIES;
+
+  // link return port figures
+  // Set here rather than from rlq_pkg, so that an RTL buffer size or pipeline
+  // depth that drifts from these values fails.
+  localparam int CREDITS = 18;
+  localparam int WAKE_LATENCY = 7;
+  localparam int CREDIT_DELAY_MAX = 4;
   localparam int MAX_FAILURES = 10;
 
   // drop reasons as counted in ERROR_N
@@ -136,6 +142,7 @@ package rlq_ref_pkg;
     rlq_return owed [SLICES][$];
     rlq_load requested [SLICES][$];
     int credits;
+    longint credit_due [$];
     int owed_total;
 
     function void clear();
@@ -144,7 +151,26 @@ package rlq_ref_pkg;
         requested[s].delete();
       end
       credits = 0;
+      credit_due.delete();
       owed_total = 0;
+    endfunction
+
+    // hold a returned credit until the cycle in which the link may send against it
+    function void credit_returned(longint usable);
+      credit_due.push_back(usable);
+    endfunction
+
+    function void release_credits(longint now);
+      for (int i = credit_due.size() - 1; i >= 0; i--) begin
+        if (credit_due[i] <= now) begin
+          credit_due.delete(i);
+          credits++;
+        end
+      end
+    endfunction
+
+    function int held_credits();
+      return credits + credit_due.size();
     endfunction
 
     // owe two returns for one accepted request
@@ -304,6 +330,36 @@ package rlq_ref_pkg;
         if (open_loads[s] != 0) return 0;
       end
       return 1;
+    endfunction
+
+    // line requests of accepted loads that the link request port has not yet carried
+    function int requests_owed(int s);
+      int count = 0;
+      foreach (request_queue[s][i]) count += request_queue[s][i].lines.size() - request_queue[s][i].requests_seen;
+      return count;
+    endfunction
+
+    // True when the oldest load that owes requests has made one already, or finds a free
+    // group of its warp and a free block with no load of mask 0 ahead of it.
+    function bit can_request(int s);
+      rlq_load head;
+      bit group_free = 0;
+      bit block_free = 0;
+      if (request_queue[s].size() == 0) return 0;
+      head = request_queue[s][0];
+      if (head.requests_seen > 0) return 1;
+      for (int w = 0; w < WARPS; w++) begin
+        foreach (zero_pending[s][w][i]) begin
+          if (zero_pending[s][w][i].order < head.order) return 0;
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_owner[s][head.warp][g] == null) group_free = 1;
+      end
+      for (int b = 0; b < BLOCKS; b++) begin
+        if (block_owner[s][b] == null) block_free = 1;
+      end
+      return group_free && block_free;
     endfunction
 
     function void issue(rlq_load load, longint now);

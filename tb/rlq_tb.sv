@@ -8,7 +8,8 @@ module rlq_tb;
   localparam int REG_HALF_PS = 5000;
   localparam int REG_PHASE_PS = 3300;
   localparam int SAMPLE_LEAD_PS = 60;
-  localparam int MARCH_CYCLES = 2560;
+  localparam int BIST_CYCLES = 5124;
+  localparam int BIST_SLACK = 16;
   localparam bit [31:0] ID_VALUE = 32'h524C5131;
   localparam bit [127:0] VIRUS_PATTERN = {32{4'h5}};
   localparam int VIRUS_LINE [2][4] = '{'{0, 0, 2, 2}, '{3, 3, 1, 1}};
@@ -250,6 +251,8 @@ module rlq_tb;
   int two_slices [2] = '{0, 1};
   int single_gap = 4;
   int req_ready_pct = 100;
+  int credit_delay_min = 1;
+  int credit_delay_max = 1;
   bit issue_enable [SLICES];
   mask_mode_t mask_mode [SLICES];
   bit warp_in_turn [SLICES];
@@ -296,8 +299,9 @@ module rlq_tb;
 
   // BIST tracking
   bit bist_watch [SLICES];
+  longint bist_request_cycle = 0;
   longint bist_ack_cycle = 0;
-  longint last_beat_cycle [SLICES];
+  longint last_done_cycle [SLICES];
 
   // measurement
   longint measure_from = -1;
@@ -320,6 +324,8 @@ module rlq_tb;
   bit reg_req_seen = 1'b0;
   longint reg_core_fall_time = -1;
   longint reg_req_time = -1;
+  longint reg_req_cycle = 0;
+  longint reg_ack_cycle = 0;
 
   // clocks
   initial begin
@@ -623,6 +629,7 @@ module rlq_tb;
       lane_return[0] = null;
       lane_return[1] = null;
     end else begin
+      link.release_credits(cycle + 1);
       available = link.credits - (lane_return[0] != null) - (lane_return[1] != null);
       pick_returns(available);
     end
@@ -698,16 +705,19 @@ module rlq_tb;
     if ((!rst_n && rst_low_samples >= 5) || (rst_n && rst_high_samples <= (test_mode ? 1 : 3))) check_quiet_outputs();
   endfunction
 
-  // collect credits, sixteen at two per cycle after reset
+  // Collect credits. The link may send against one from the cycle after its credit bit
+  // to the fourth cycle after it, and the bench draws that delay for each credit.
   function automatic void collect_credits();
     int count = link_rtn_credit[0] + link_rtn_credit[1];
-    link.credits += count;
+    for (int i = 0; i < count; i++) link.credit_returned(cycle + $urandom_range(credit_delay_max, credit_delay_min));
     credits_since_reset += count;
-    if (link.credits > CREDITS) rlq_report::fail($sformatf("link holds %0d credits, more than the %0d of the ingress", link.credits, CREDITS));
+    if (link.held_credits() > CREDITS) rlq_report::fail($sformatf("link holds %0d credits, more than the %0d of the ingress", link.held_credits(), CREDITS));
+
+    // check the reset credits, two per cycle from the first
     if (count != 0 && first_credit_sample == 0) first_credit_sample = rst_high_samples;
     if (first_credit_sample == 0 && rst_high_samples == 16) rlq_report::fail("no credit returned 16 cycles after reset");
-    if (first_credit_sample != 0 && rst_high_samples == first_credit_sample + 7 && credits_since_reset < CREDITS) begin
-      rlq_report::fail($sformatf("only %0d credits returned in the 8 cycles after the first", credits_since_reset));
+    if (first_credit_sample != 0 && rst_high_samples == first_credit_sample + CREDITS / 2 - 1 && credits_since_reset < CREDITS) begin
+      rlq_report::fail($sformatf("only %0d credits returned in the %0d cycles from the first", credits_since_reset, CREDITS / 2));
     end
   endfunction
 
@@ -725,14 +735,20 @@ module rlq_tb;
     if (cycle >= measure_from && cycle < measure_to && link_rtn_valid != 2'b11) measured_short++;
   endfunction
 
-  // a slice that keeps requests waiting gets one in eight from the merge; a bubble in
-  // the slice's own request register can cost it one turn, so the bench allows two rounds
+  // A slice that keeps requests waiting gets at least one of every eight link requests.
+  // The bench counts a slice as waiting while its oldest load that owes requests can be
+  // tagged, which includes the cycles before tagging presents the first of them, so
+  // traffic windows allow two rounds and only a stall that fills every request buffer
+  // checks one.
   function automatic void check_request_gaps(int slice);
     last_request_of[slice] = requests_total;
     if (request_gap_limit == 0) return;
     for (int s = 0; s < SLICES; s++) begin
-      if (requests_total - last_request_of[s] > request_gap_limit) begin
-        rlq_report::fail($sformatf("slice %0d got no request in the last %0d link requests", s, requests_total - last_request_of[s]));
+      if (!board.can_request(s)) begin
+        last_request_of[s] = requests_total;
+      end else if (requests_total - last_request_of[s] > request_gap_limit) begin
+        rlq_report::fail($sformatf("slice %0d owes %0d requests and got none of the last %0d link requests",
+                                   s, board.requests_owed(s), requests_total - last_request_of[s]));
         last_request_of[s] = requests_total;
       end
     end
@@ -750,10 +766,8 @@ module rlq_tb;
       load = board.request(link_req_data, cycle, line);
       if (load != null) link.add_request(load, line, cycle + return_delay, return_spread);
       requests_total++;
-      if (cycle >= measure_from && cycle < measure_to) begin
-        measured_requests++;
-        check_request_gaps(link_req_data[95:93]);
-      end
+      if (cycle >= measure_from && cycle < measure_to) measured_requests++;
+      check_request_gaps(link_req_data[95:93]);
     end else begin
       req_pending = 1'b1;
       req_saved = link_req_data;
@@ -767,11 +781,17 @@ module rlq_tb;
         else if (issue_enable[s]) rlq_report::fail($sformatf("bench presented no load on sm%0d in the first cycle after reset", s));
       end
       if (iss_ready[s]) ready_seen[s] = 1'b1;
+      // The test starts after the BIST_START request and the slice's last beat or wake, and
+      // no later than a few cycles after the acknowledge or that beat.
       if (bist_watch[s] && iss_ready[s]) begin
+        longint earliest = (bist_request_cycle > last_done_cycle[s] ? bist_request_cycle : last_done_cycle[s]) + BIST_CYCLES;
+        longint latest = (bist_ack_cycle > last_done_cycle[s] ? bist_ack_cycle : last_done_cycle[s]) + BIST_CYCLES + BIST_SLACK;
         bist_watch[s] = 1'b0;
-        if (cycle - last_beat_cycle[s] < MARCH_CYCLES || cycle - bist_ack_cycle < MARCH_CYCLES) begin
-          rlq_report::fail($sformatf("slice %0d took loads again %0d cycles after its last beat, shorter than one March C- pass",
-                                     s, cycle - last_beat_cycle[s]));
+        rlq_report::note($sformatf("slice %0d takes loads again %0d cycles after the BIST_START request, %0d after its acknowledge and %0d after the last beat or wake",
+                                   s, cycle - bist_request_cycle, cycle - bist_ack_cycle, cycle - last_done_cycle[s]));
+        if (cycle < earliest || cycle > latest) begin
+          rlq_report::fail($sformatf("slice %0d took loads again at cycle %0d, outside %0d to %0d for a BIST of %0d cycles",
+                                     s, cycle, earliest, latest, BIST_CYCLES));
         end
       end
       if (iss_valid[s] && iss_ready[s] && sm_current[s] != null) begin
@@ -794,7 +814,7 @@ module rlq_tb;
     for (int s = 0; s < SLICES; s++) begin
       board.drain_sample(s, cycle, drn_valid[s], drn_ready[s], drn_data[s], drn_warp[s], drn_dest[s], drn_line[s],
                          drn_lanes[s], drn_last[s], wake_valid[s], wake_warp[s], wake_group[s]);
-      if (drn_valid[s] && drn_ready[s]) last_beat_cycle[s] = cycle;
+      if ((drn_valid[s] && drn_ready[s]) || wake_valid[s]) last_done_cycle[s] = cycle;
     end
   endfunction
 
@@ -862,6 +882,7 @@ module rlq_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     reg_req_time = $time;
+    reg_req_cycle = cycle;
     forever begin
       @(negedge reg_clk);
       if (!reg_rst_n) begin
@@ -877,6 +898,7 @@ module rlq_tb;
       end
     end
     ack_time = $time;
+    reg_ack_cycle = cycle;
     rdata = reg_rdata;
     done = 1'b1;
     reg_req = 1'b0;
@@ -1066,6 +1088,11 @@ module rlq_tb;
     measure_to = -1;
   endtask
 
+  function automatic void slowest_credit_use(bit enable);
+    credit_delay_min = enable ? CREDIT_DELAY_MAX : 1;
+    credit_delay_max = enable ? CREDIT_DELAY_MAX : 1;
+  endfunction
+
   task automatic check_two_per_cycle(real rate, int length, string what);
     if (measured_returns < 2 * length - 2) begin
       rlq_report::fail($sformatf("%s: %0.3f returns per cycle, below the two per cycle that the top sustains", what, rate));
@@ -1087,7 +1114,7 @@ module rlq_tb;
     wait_idle(20000);
     wait_cycles(20);
     board.final_check();
-    if (link.credits != CREDITS) rlq_report::fail($sformatf("link holds %0d credits when idle, expected %0d", link.credits, CREDITS));
+    if (link.held_credits() != CREDITS) rlq_report::fail($sformatf("link holds %0d credits when idle, expected %0d", link.held_credits(), CREDITS));
     check_error_registers();
     rlq_report::note($sformatf("%0d loads issued, %0d finished, %0d requests, %0d returns, %0d beats, %0d core resets, %0d issues in the first cycle after one",
                                issues_total, board.loads_finished, requests_total, returns_total, board.beats_taken, core_resets, first_cycle_issues));
@@ -1112,6 +1139,13 @@ module rlq_tb;
     request_gap_limit = 0;
     $display("FIGURE returns_per_cycle %0.3f", rate);
     check_two_per_cycle(rate, 800, "sustained");
+
+    rlq_report::note("sustained: the link sends against each credit in the fourth cycle after its bit");
+    slowest_credit_use(1'b1);
+    measure_window(50, 800, rate);
+    slowest_credit_use(1'b0);
+    $display("FIGURE returns_per_cycle_slow_link %0.3f", rate);
+    check_two_per_cycle(rate, 800, "sustained with the slowest credit use");
     finish_test();
   endtask
 
@@ -1141,8 +1175,8 @@ module rlq_tb;
     $display("FIGURE wake_latency_cycles %0d", board.latency_max);
     rlq_report::note($sformatf("latency: %0d loads measured, %0d to %0d cycles", board.latency_count, board.latency_min, board.latency_max));
     if (board.latency_count == 0) rlq_report::fail("no wake latency measured");
-    else if (board.latency_min != 6 || board.latency_max != 6) begin
-      rlq_report::fail($sformatf("wake latency of %0d to %0d cycles, the specification gives six", board.latency_min, board.latency_max));
+    else if (board.latency_min != WAKE_LATENCY || board.latency_max != WAKE_LATENCY) begin
+      rlq_report::fail($sformatf("wake latency of %0d to %0d cycles, the specification gives %0d", board.latency_min, board.latency_max, WAKE_LATENCY));
     end
 
     group_freed_at_once(0);
@@ -1358,9 +1392,47 @@ module rlq_tb;
     finish_test();
   endtask
 
+  // Hold link_req_ready low until the request buffer of every slice and the request
+  // register behind it are full, then let the port run and check the round-robin.
+  task automatic request_port_stall();
+    int start;
+    int waited = 0;
+    string owed = "";
+    // start from idle, so that no load waits for a group of its warp
+    all_slices(1'b0, MASK_RANDOM, 12, 100);
+    req_ready_pct = 100;
+    wait_idle(6000);
+
+    rlq_report::note("random: link_req_ready low for 40 cycles with four-line loads on every slice");
+    all_slices(1'b1, MASK_ALL, 8, 100);
+    in_turn(1'b1);
+    warp_limit[6] = WARPS - 1;
+    req_ready_pct = 0;
+    wait_cycles(40);
+    for (int s = 0; s < SLICES; s++) owed = {owed, $sformatf(" %0d", board.requests_owed(s))};
+    rlq_report::note($sformatf("random: requests owed per slice after the stall:%s", owed));
+
+    // The merge's registers behind the round-robin picks hold requests that were picked
+    // before every slice was waiting, so the check starts once eight have left.
+    rlq_report::note("random: link_req_ready high, each slice must get one of every eight requests after the first eight");
+    start = requests_total;
+    req_ready_pct = 100;
+    while (requests_total - start < 7 * SLICES && waited < 400) begin
+      if (requests_total - start == SLICES && request_gap_limit == 0) begin
+        request_gap_limit = SLICES - 1;
+        for (int s = 0; s < SLICES; s++) last_request_of[s] = requests_total;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    if (requests_total - start < 7 * SLICES) rlq_report::fail($sformatf("only %0d link requests in %0d cycles after the stall", requests_total - start, waited));
+    request_gap_limit = 0;
+  endtask
+
   // run random traffic with back-pressure and collisions
   task automatic test_random();
-    rlq_report::note("random: partial and zero masks, back-pressure, collisions, out-of-order returns");
+    rlq_report::note("random: partial and zero masks, back-pressure, collisions, out-of-order returns, credit use one to four cycles after the bit");
+    credit_delay_max = CREDIT_DELAY_MAX;
     all_slices(1'b1, MASK_RANDOM, 12, 70);
     for (int s = 0; s < SLICES; s++) begin
       drain_ready_pct[s] = $urandom_range(100, 30);
@@ -1379,6 +1451,7 @@ module rlq_tb;
     for (int s = 0; s < SLICES; s++) drain_ready_pct[s] = 15;
     req_ready_pct = 40;
     wait_cycles(500);
+    request_port_stall();
 
     rlq_report::note("random: every block of every slice in use");
     for (int s = 0; s < SLICES; s++) drain_ready_pct[s] = $urandom_range(100, 50);
@@ -1410,9 +1483,22 @@ module rlq_tb;
       end
       if (iss_ready[s]) rlq_report::fail($sformatf("sm%0d_iss_ready high with every block in use and two loads waiting", s));
     end
-    release_holds();
-    all_slices(1'b0, MASK_RANDOM, 12, 80);
+
+    // Complete every group with the drains stopped, so that each one passes through
+    // the completion set and its round-robin pick rather than straight to the drain.
+    rlq_report::note("random: every group completes while the drains are stopped");
+    all_slices(1'b0, MASK_RANDOM, 12, 0);
     in_turn(1'b0);
+    release_holds();
+    begin
+      int waited = 0;
+      while ((link.owed_total != 0 || lane_return[0] != null || lane_return[1] != null) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++) drain_ready_pct[s] = 100;
     wait_idle(6000);
 
     // Hold a one-line load in group 0 of every warp, so that a load with mask 0 takes group 1.
@@ -1529,12 +1615,23 @@ module rlq_tb;
     return_spread = 0;
     build_backlog(400, RETURN_BURST, 3000);
     measure_window(50, 800, rate);
+    $display("FIGURE burst_returns_per_cycle %0.3f", rate);
     check_two_per_cycle(rate, 800, "burst");
+
+    // Runs for one slice over the longest credit loop size the ingress buffer, so they
+    // must still move two returns per cycle.
+    rlq_report::note("burst: the link sends against each credit in the fourth cycle after its bit");
+    slowest_credit_use(1'b1);
+    measure_window(50, 800, rate);
+    slowest_credit_use(1'b0);
+    $display("FIGURE burst_returns_per_cycle_slow_link %0.3f", rate);
+    check_two_per_cycle(rate, 800, "burst with the slowest credit use");
     finish_test();
   endtask
 
   function automatic void start_bist_watch(bit [7:0] slices);
-    bist_ack_cycle = cycle;
+    bist_request_cycle = reg_req_cycle;
+    bist_ack_cycle = reg_ack_cycle;
     for (int s = 0; s < SLICES; s++) begin
       if (slices[s]) bist_watch[s] = 1'b1;
     end
@@ -1569,16 +1666,35 @@ module rlq_tb;
     wait_bist(status);
     if (status != 32'h0008FF00) rlq_report::fail($sformatf("BIST_STATUS %08h, expected slice 3 failing and every slice done", status));
 
-    // A restart clears done for that slice only and leaves the other results.
-    rlq_report::note("bist: traffic after, then slice 0 again");
+    rlq_report::note("bist: traffic after");
     all_slices(1'b1, MASK_RANDOM, 4, 90);
     max_open[3] = 3;
     check_bist_fail(3, 10'h020, 8'hFF);
+
+    // Bridge two bits at an odd word of one buffer macro and at an even word of one
+    // descriptor macro in every slice, which only the checkerboard pass can find.
+    rlq_report::note("bist: bridged bits in u_buffer_ram_4 and u_desc_ram_0 of every slice");
+    all_slices(1'b0, MASK_RANDOM, 4, 100);
+    wait_idle(3000);
+    rlq_fault_pkg::bridges.push_back('{"u_buffer_ram_4", 77, 17});
+    rlq_fault_pkg::bridges.push_back('{"u_desc_ram_0", 12, 17});
+    register_write(ADDR_BIST_START, 32'hFF);
+    start_bist_watch(8'hFF);
+    wait_bist(status);
+    rlq_fault_pkg::bridges.delete();
+    if (status != 32'h00FFFF00) rlq_report::fail($sformatf("BIST_STATUS %08h, expected every slice failing and done", status));
+    for (int s = 0; s < SLICES; s++) begin
+      reg_check(ADDR_BIST_FAIL + 4 * s, s == 3 ? 32'h130 : 32'h110, $sformatf("BIST_FAIL_%0d with bridged bits", s));
+    end
+
+    // A restart clears done for that slice only and leaves the other results.
+    rlq_report::note("bist: traffic after, then slice 0 again");
+    all_slices(1'b1, MASK_RANDOM, 4, 90);
     issue_enable[0] = 1'b0;
     while (sm_current[0] != null || sm_queue[0].size() != 0) @(posedge clk);
     register_write(ADDR_BIST_START, 32'h01);
     start_bist_watch(8'h01);
-    reg_check(ADDR_BIST_STATUS, 32'h0008FE01, "BIST_STATUS with slice 0 running again");
+    reg_check(ADDR_BIST_STATUS, 32'h00FEFE01, "BIST_STATUS with slice 0 running again");
     bist_watch[0] = 1'b0;
     finish_test();
   endtask
@@ -1736,6 +1852,7 @@ module rlq_tb;
     end
 
     regs_plausible_duplicate();
+    regs_increment_meets_return();
 
     rlq_report::note("regs: access during BIST of slice 7");
     register_write(ADDR_BIST_START, 32'h80);
@@ -1800,6 +1917,94 @@ module rlq_tb;
     foreach (slices[k]) wait_finished(load[k], 200);
   endtask
 
+  // lowest free block of a parity, else of the other parity, as tagging takes it
+  function automatic int lowest_free_block(int s, bit parity, int taken);
+    for (int side = 0; side < 2; side++) begin
+      for (int b = parity ^ side; b < BLOCKS; b += 2) begin
+        if (board.block_owner[s][b] == null && b != taken) return b;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Send a plausible stray return for a four-line load while tagging still adds its last
+  // line, so that a return meets an increment of its own group. A four-line load ahead
+  // of it, held at the link request port, keeps that line waiting, and the stray goes
+  // out from four cycles before to seven cycles after the port is released. A real
+  // return of the group cannot meet the increment, since tagging adds the last line
+  // soon after the first line leaves the slice's request buffer.
+  task automatic regs_increment_meets_return();
+    int s = 2;
+    rlq_report::note("directed: plausible stray return on slice 2 while tagging adds to its group");
+    wait_idle(3000);
+    return_mode = RETURN_HOLD;
+    for (int offset = -4; offset < 8; offset++) begin
+      rlq_load ahead;
+      rlq_load load;
+      rlq_return stray;
+      rlq_return held;
+      rlq_return own [$];
+      int waited = 0;
+      bit parity = next_block_parity(s);
+      int ahead_block = lowest_free_block(s, parity, -1);
+      int block = lowest_free_block(s, !parity, ahead_block);
+
+      // queue both loads behind a stopped request port
+      req_ready_pct = 0;
+      ahead = push_load(s, 6'd24, 32'hFFFFFFFF, 1'b1);
+      load = push_load(s, 6'd25, 32'hFFFFFFFF, 1'b1);
+      while (sm_queue[s].size() != 0 || sm_current[s] != null) @(posedge clk);
+      wait_cycles(30);
+
+      // send the stray and release the port, in either order
+      stray = new(load, s, {3'(s), load.warp, 2'd0, 7'(block), 3'd0}, 0, 0, 0, DROP_NONE);
+      stray.duplicate = 1'b1;
+      if (offset < 0) inject_queue.push_back(stray);
+      wait_cycles(offset < 0 ? -offset : 0);
+      req_ready_pct = 100;
+      wait_cycles(offset > 0 ? offset : 0);
+      if (offset >= 0) inject_queue.push_back(stray);
+      while (load.requests_seen != load.lines.size() && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (load.requests_seen != load.lines.size() || load.group != 0 || load.block != block) begin
+        rlq_report::fail($sformatf("%s made %0d requests with group %0d block %0d, expected group 0 block %0d",
+                                   load.name(), load.requests_seen, load.group, load.block, block));
+      end
+
+      // Return all but one real half, which then finds the count at zero. The stray
+      // can come before the real half that it repeats, so that one is marked too.
+      take_owed(ahead, own);
+      foreach (own[i]) inject_queue.push_back(own[i]);
+      own.delete();
+      wait_finished(ahead, 200);
+      drain_ready_pct[s] = 0;
+      take_owed(load, own);
+      foreach (own[i]) begin
+        if (own[i].line == 0 && own[i].half == 0) own[i].duplicate = 1'b1;
+      end
+      held = own.pop_back();
+      held.expected_drop = DROP_BELOW_ZERO;
+      load.unknown[held.line][held.half] = 1'b1;
+      foreach (own[i]) inject_queue.push_back(own[i]);
+      wait_injected();
+      waited = 0;
+      while (!load.woken && waited < 40) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!load.woken) rlq_report::fail($sformatf("%s not woken after seven real returns and a plausible stray one", load.name()));
+      inject_queue.push_back(held);
+      wait_injected();
+      wait_cycles(4);
+      drain_ready_pct[s] = 100;
+      wait_finished(load, 200);
+    end
+    req_ready_pct = 100;
+    return_mode = RETURN_RANDOM;
+  endtask
+
   // pulse the resets a number of reg_clk cycles into a register transfer
   task automatic transfer_with_reset(input bit write, input bit [31:0] value, input int offset,
                                      input bit core_reset, input bit reg_reset,
@@ -1848,6 +2053,7 @@ module rlq_tb;
 
   task automatic random_traffic(int open);
     all_slices(1'b1, MASK_RANDOM, open, 70);
+    credit_delay_max = CREDIT_DELAY_MAX;
     issue_gap = '{default: 2};
     req_ready_pct = 80;
     return_mode = RETURN_RANDOM;
@@ -2015,7 +2221,7 @@ module rlq_tb;
       sm_count[s] = 0;
       sm_next_warp[s] = 0;
       bist_watch[s] = 1'b0;
-      last_beat_cycle[s] = 0;
+      last_done_cycle[s] = 0;
       ready_seen[s] = 1'b0;
     end
     lane_return[0] = null;

@@ -12,10 +12,13 @@ module fakeram_256x64 (
   bit          faulty;
   int          fault_bit;
   int          fault_addr;
+  int          bridge_bit;
+  string       path;
 
   // pick up a planted stuck-at-0 cell
   initial begin
-    faulty = rlq_fault_pkg::selected($sformatf("%m"));
+    path = $sformatf("%m");
+    faulty = rlq_fault_pkg::selected(path);
     if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 0;
     if (!$value$plusargs("fault_addr=%d", fault_addr)) fault_addr = 0;
   end
@@ -25,6 +28,7 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (rlq_fault_pkg::bridged(path, addr_in, bridge_bit)) mem[addr_in][bridge_bit] <= wd_in[bridge_bit] & wd_in[bridge_bit - 1];
         if (faulty && addr_in == fault_addr[7:0]) mem[addr_in][fault_bit] <= 1'b0;
       end
       rd_out <= mem[addr_in];

@@ -15,10 +15,14 @@ module fakeregfile_128x64 (
   bit          faulty;
   int          fault_bit;
   int          fault_addr;
+  int          bridge_bit;
+  logic [63:0] written;
+  string       path;
 
   // pick up a planted stuck-at-0 cell
   initial begin
-    faulty = rlq_fault_pkg::selected($sformatf("%m"));
+    path = $sformatf("%m");
+    faulty = rlq_fault_pkg::selected(path);
     if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 0;
     if (!$value$plusargs("fault_addr=%d", fault_addr)) fault_addr = 0;
   end
@@ -26,7 +30,9 @@ module fakeregfile_128x64 (
   // masked write
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      written = (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      mem[waddr_in] <= written;
+      if (rlq_fault_pkg::bridged(path, waddr_in, bridge_bit)) mem[waddr_in][bridge_bit] <= written[bridge_bit] & written[bridge_bit - 1];
       if (faulty && waddr_in == fault_addr[6:0]) mem[waddr_in][fault_bit] <= 1'b0;
     end
   end

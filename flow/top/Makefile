@@ -37,7 +37,7 @@ SLICE_LEFS = $(SLICE_N_VIEWS)/rlq_slice_n.lef $(SLICE_E_VIEWS)/rlq_slice_e.lef
 SLICE_LIBS = $(SLICE_N_VIEWS)/rlq_slice_n_slow.lib $(SLICE_E_VIEWS)/rlq_slice_e_slow.lib
 LIBRARIES = $(TOP_DIR)/libraries.tcl $(SLICE_LEFS) $(SLICE_LIBS)
 
-.PHONY: synth slice-views floorplan pdn place cts route final gds bumps bumps-check bumps-update overrides clean
+.PHONY: synth slice-views floorplan pdn place cts grt route final gds bumps bumps-check bumps-update overrides clean
 
 # Record command-line settings, so that a change reruns synthesis.
 overrides:
@@ -90,9 +90,11 @@ cts: place
 	  $(call BACKEND_RUN,4_place.odb,cts,4_cts)
 
 # Route globally with repair, route in detail, then fill the rows.
-route: cts
+grt: cts
 	@$(STAGE) grt $(BUILD)/5_1_grt.odb $(BUILD)/4_cts.odb $(BACKEND) $(TOP_DIR)/grt.tcl $(TOP_DIR)/layers.tcl -- \
 	  $(call BACKEND_RUN,4_cts.odb,grt,5_1_grt)
+
+route: grt
 	@$(STAGE) route $(BUILD)/5_2_route.odb $(BUILD)/5_1_grt.odb $(BACKEND) $(TOP_DIR)/route.tcl $(TOP_DIR)/layers.tcl -- \
 	  $(call BACKEND_RUN,5_1_grt.odb,route,5_2_route)
 	@$(STAGE) fill $(BUILD)/5_3_fill.odb $(BUILD)/5_2_route.odb $(BACKEND) $(TOP_DIR)/fill.tcl -- \

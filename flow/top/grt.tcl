@@ -14,18 +14,17 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt {*}$grt_a
 estimate_parasitics -global_routing
 report_stage "grt: before repair"
 
-# Repair slew, capacitance and fanout, then hold
+# Repair slew, capacitance and fanout, then setup and hold
 # GRT_HOLD_REPAIR = 0 leaves hold to the tree stage's repair, for views
 # whose clock pin is off by so much that repair would not end.
 # Each repair is followed by legalization and a reroute of the nets that
-# moved. Setup is repaired after the tree only: on global-route parasitics
-# its repair ran 480 endpoints in 20 minutes without moving the worst slack,
-# since the failing paths are those of the register transfer structure.
+# moved.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt {*}$grt_args
 estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
 if {$::env(GRT_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 }
@@ -45,7 +44,6 @@ global_connect
 check_antennas -report_file $build_dir/reports/grt_antennas.log
 
 # report
-estimate_parasitics -global_routing
 report_stage "grt: final"
 report_clock_skew
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end

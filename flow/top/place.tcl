@@ -278,6 +278,46 @@ lappend pinned {*}[place_in_band $vertical $east_rows east $notch_width]
 puts [format "Port buffers: %d on the horizontal notch edge, %d on the vertical one" \
   [llength $horizontal] [llength $vertical]]
 
+# Place the SM port buffers at their pins
+# Each SM pin on the outer edges faces its slice pin across the port strip,
+# so its buffer goes on the free site nearest the pin and every wire in the
+# strip stays straight. Left to global placement, the buffers of u_slice_5
+# spread 30 um past its pins and overflowed the strip (run T5).
+set die [$block getDieArea]
+set north {}
+set east {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![string match sm* [$bterm getName]] || [$net getITermCount] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  if {[$pin yMax] >= [$die yMax]} {
+    lappend north [list $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  } elseif {[$pin xMax] >= [$die xMax]} {
+    lappend east [list $buffer [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  }
+}
+set below_rows {}
+set west_rows {}
+set east_edge [$die xMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$die yMax] - $depth} {
+    lappend below_rows $row
+  } elseif {[$box xMax] > [$die xMax] - $depth} {
+    lappend west_rows $row
+    set east_edge [expr {min($east_edge, [$box xMax])}]
+  }
+}
+lappend pinned {*}[place_in_band $north $below_rows below [$die yMax]]
+lappend pinned {*}[place_in_band $east $west_rows west $east_edge]
+puts [format "Port buffers: %d on the north edge, %d on the east edge" [llength $north] [llength $east]]
+
 # Place globally
 set start [clock seconds]
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1

@@ -1158,3 +1158,13 @@ placed design against this floorplan and scan plan (utilization, keep-outs,
 pin sides per variant, macro orientation, chains, routing layers).
 ``make signoff`` rebuilds every level to GDS and runs the sign-off and the
 scripts above. It runs outside CI.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that added the slice request buffers, the
+link pin registers and the 18-entry ingress (``f04c0b6``). These were the
+last changes that the layout runs called for (review rows L1, L2 and the
+drain's skid select). From here on, an RTL change needs a reason from a
+report, a review or a failing test, written in its commit and in its run
+record, and the review table gets a row for any change to the architecture.

@@ -162,6 +162,33 @@ each run gives the tool's own lines, the cause and what followed.
      - not run
      - not recorded
 
+   * - T5
+     - ``rlq_top`` after L1 and L2, routed slice views
+     - global route
+     - -54
+     - -0.9
+     - -30 (FF), -76 (SS)
+     - 856
+     - not run
+     - not recorded
+   * - T6
+     - ``rlq_top``, SM inputs kept from repair, setup repair on GR
+     - global route, stopped in hold repair
+     - +0.3
+     - n/a
+     - n/a
+     - 756
+     - not run
+     - not recorded
+   * - T7
+     - ``rlq_top``, SM port buffers at their pins
+     - global route
+     - -17
+     - -0.03
+     - +4.4 (FF), +5.3 (SS), SM inputs left out
+     - 0
+     - not run
+     - not recorded
    * - X1
      - ``rlq_slice-n`` final, M5 straps over the regfile macros (drop only)
      - GDS
@@ -183,3 +210,4 @@ Records:
 * B3, B4, X1: `First routed slices <slice-routed-first.rst>`_
 * T3, T4: `First top clock tree and global route <top-first-backend.rst>`_
 * W3: `Virus to sustained power on the final slices <power-ratio-final.rst>`_
+* T5 to T7: `Top after the request and ingress changes <top-second-backend.rst>`_

@@ -1853,6 +1853,7 @@ module rlq_tb;
 
     regs_plausible_duplicate();
     regs_increment_meets_return();
+    regs_early_returns_open_group();
 
     rlq_report::note("regs: access during BIST of slice 7");
     register_write(ADDR_BIST_START, 32'h80);
@@ -2002,6 +2003,75 @@ module rlq_tb;
       wait_finished(load, 200);
     end
     req_ready_pct = 100;
+    return_mode = RETURN_RANDOM;
+  endtask
+
+  // Send five or six halves of the first three lines of a four-line load in group 1 while
+  // its last line still waits behind a stopped request port, so that its count falls to
+  // one or zero with the open bit set. The group must complete only at the last of its
+  // returns after the last line. A four-line load of the same warp ahead of it fills the
+  // seven request registers of one slice's path to the link, so the port runs one slice
+  // at a time. The early halves stand in for the real returns of those halves, which
+  // the link then drops from what it owes.
+  task automatic regs_early_returns_open_group();
+    int slices [2] = '{0, 4};
+    rlq_report::note("directed: early returns to an open group in group 1 on slices 0 and 4");
+    foreach (slices[k]) begin
+      for (int round = 0; round < 12; round++) begin
+        int s = slices[k];
+        bit [5:0] warp = 6'(4 + 10 * (round / 2));
+        int early = round % 2 ? 5 : 6;
+        rlq_load ahead;
+        rlq_load load;
+        rlq_return own [$];
+        int waited = 0;
+        bit parity;
+        int ahead_block;
+        int block;
+
+        // queue both loads behind a stopped request port
+        wait_idle(3000);
+        return_mode = RETURN_HOLD;
+        drain_ready_pct[s] = 100;
+        parity = next_block_parity(s);
+        ahead_block = lowest_free_block(s, parity, -1);
+        block = lowest_free_block(s, !parity, ahead_block);
+        req_ready_pct = 0;
+        ahead = push_load(s, warp, 32'hFFFFFFFF, 1'b1);
+        load = push_load(s, warp, 32'hFFFFFFFF, 1'b1);
+        while (sm_queue[s].size() != 0 || sm_current[s] != null) @(posedge clk);
+        wait_cycles(30);
+
+        // send the early halves with the predicted group and block
+        for (int i = 0; i < early; i++) begin
+          rlq_return r = new(load, s, {3'(s), warp, 2'd1, 7'(block), 2'(i / 2), 1'(i % 2)}, i / 2, i % 2, 0, DROP_NONE);
+          inject_queue.push_back(r);
+        end
+        wait_injected();
+        wait_cycles(12);
+        if (load.woken) rlq_report::fail($sformatf("%s woken after %0d early returns, before its last line was requested", load.name(), early));
+
+        // release the port, then send the ahead load and the remaining halves
+        req_ready_pct = 100;
+        while (load.requests_seen != load.lines.size() && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (load.requests_seen != load.lines.size() || load.group != 1 || load.block != block) begin
+          rlq_report::fail($sformatf("%s made %0d requests with group %0d block %0d, expected group 1 block %0d",
+                                     load.name(), load.requests_seen, load.group, load.block, block));
+        end
+        take_owed(ahead, own);
+        foreach (own[i]) inject_queue.push_back(own[i]);
+        own.delete();
+        take_owed(load, own);
+        foreach (own[i]) begin
+          if (2 * own[i].line + own[i].half >= early) inject_queue.push_back(own[i]);
+        end
+        wait_finished(ahead, 200);
+        wait_finished(load, 200);
+      end
+    end
     return_mode = RETURN_RANDOM;
   endtask
 

@@ -1676,12 +1676,12 @@ module rlq_tb;
     rlq_report::note("bist: bridged bits in u_buffer_ram_4 and u_desc_ram_0 of every slice");
     all_slices(1'b0, MASK_RANDOM, 4, 100);
     wait_idle(3000);
-    rlq_fault_pkg::bridges.push_back('{"u_buffer_ram_4", 77, 17});
-    rlq_fault_pkg::bridges.push_back('{"u_desc_ram_0", 12, 17});
+    rlq_fault_pkg::add_bridge("u_buffer_ram_4", 77, 17);
+    rlq_fault_pkg::add_bridge("u_desc_ram_0", 12, 17);
     register_write(ADDR_BIST_START, 32'hFF);
     start_bist_watch(8'hFF);
     wait_bist(status);
-    rlq_fault_pkg::bridges.delete();
+    rlq_fault_pkg::clear_bridges();
     if (status != 32'h00FFFF00) rlq_report::fail($sformatf("BIST_STATUS %08h, expected every slice failing and done", status));
     for (int s = 0; s < SLICES; s++) begin
       reg_check(ADDR_BIST_FAIL + 4 * s, s == 3 ? 32'h130 : 32'h110, $sformatf("BIST_FAIL_%0d with bridged bits", s));

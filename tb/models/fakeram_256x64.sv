@@ -28,7 +28,8 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        if (rlq_fault_pkg::bridged(path, addr_in, bridge_bit)) mem[addr_in][bridge_bit] <= wd_in[bridge_bit] & wd_in[bridge_bit - 1];
+        bridge_bit = rlq_fault_pkg::bridged_bit(path, addr_in);
+        if (bridge_bit > 0) mem[addr_in][bridge_bit] <= wd_in[bridge_bit] & wd_in[bridge_bit - 1];
         if (faulty && addr_in == fault_addr[7:0]) mem[addr_in][fault_bit] <= 1'b0;
       end
       rd_out <= mem[addr_in];

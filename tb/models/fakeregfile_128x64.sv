@@ -32,7 +32,8 @@ module fakeregfile_128x64 (
     if (wen_in) begin
       written = (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
       mem[waddr_in] <= written;
-      if (rlq_fault_pkg::bridged(path, waddr_in, bridge_bit)) mem[waddr_in][bridge_bit] <= written[bridge_bit] & written[bridge_bit - 1];
+      bridge_bit = rlq_fault_pkg::bridged_bit(path, waddr_in);
+      if (bridge_bit > 0) mem[waddr_in][bridge_bit] <= written[bridge_bit] & written[bridge_bit - 1];
       if (faulty && waddr_in == fault_addr[6:0]) mem[waddr_in][fault_bit] <= 1'b0;
     end
   end

@@ -14,22 +14,28 @@ package rlq_fault_pkg;
   // Bridges that the bench plants while a test runs. In the named macros of every
   // slice, bit bit_index of word addr stores the AND of itself and the bit below.
   // A solid background writes both bits alike, so only the checkerboard shows one.
-  typedef struct {
-    string macro;
-    int    addr;
-    int    bit_index;
-  } bridge_t;
+  string bridge_macro [$];
+  int    bridge_addr [$];
+  int    bridge_index [$];
 
-  bridge_t bridges [$];
+  function automatic void add_bridge(input string macro, input int addr, input int bit_index);
+    bridge_macro.push_back(macro);
+    bridge_addr.push_back(addr);
+    bridge_index.push_back(bit_index);
+  endfunction
 
-  function automatic bit bridged(input string path, input int addr, output int bit_index);
-    foreach (bridges[i]) begin
-      if (bridges[i].addr == addr && contains(path, bridges[i].macro)) begin
-        bit_index = bridges[i].bit_index;
-        return 1'b1;
-      end
+  function automatic void clear_bridges();
+    bridge_macro.delete();
+    bridge_addr.delete();
+    bridge_index.delete();
+  endfunction
+
+  // Bit index of the bridge planted at this word, or -1 for none
+  function automatic int bridged_bit(input string path, input int addr);
+    for (int i = 0; i < bridge_addr.size(); i++) begin
+      if (bridge_addr[i] == addr && contains(path, bridge_macro[i])) return bridge_index[i];
     end
-    return 1'b0;
+    return -1;
   endfunction
 
   function automatic bit contains(input string text, input string part);

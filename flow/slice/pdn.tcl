@@ -18,8 +18,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The macros' supply pins are M4 stripes across their full width. The core
-# grid's M5 straps run over the macros, which block only M1 to M4, and land on
+# grid's M5 straps run over the SRAMs, which block only M1 to M4, and land on
 # those stripes.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
-  -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+# Give each register-file macro M5 straps of its own at a fifth of the core
+# pitch. The core grid's straps cross one of these narrow macros only once or
+# twice, and its 45 supply stripes then carry the macro's current to those
+# few via stacks, which made it the slice's worst drop.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}

@@ -10,3 +10,8 @@ unset_case_analysis [get_ports scan_en]
 # at the 10 ns shift clock, and the functional period would have repair
 # rebuild its tree of several thousand loads.
 set_false_path -setup -from [get_ports scan_en]
+
+# Repair the macro data inputs to 8 ps more hold slack than the flip-flops.
+# Their wires are long and routed late, and extraction took up to 6 ps off
+# the hold slack that global routing showed there.
+set_clock_uncertainty -hold 16 [get_pins -quiet {*u_macro/clk *u_macro/wclk *u_macro/rclk}]

@@ -6,7 +6,7 @@ export FASTROUTE_TCL = $(SLICE_ROOT)/flow/slice/fastroute.tcl
 export SLICE_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export SLICE_ANTENNA_ITERATIONS = 5
 export SLICE_ROUTE_ITERATIONS = 64
-export SLICE_ROUTE_THREADS = 8
+export SLICE_ROUTE_THREADS = 6
 
 # Fill after detailed routing with filler cells only. The decap cells' M1
 # shapes beside routed pins slowed the router and risk spacing errors. The

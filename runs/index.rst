@@ -189,6 +189,24 @@ each run gives the tool's own lines, the cause and what followed.
      - 0
      - not run
      - not recorded
+   * - B5
+     - ``rlq_slice-n``, regfile straps, leaf buffers, RTL at freeze
+     - GDS, sign-off
+     - -38.0
+     - -0.98
+     - -30.9 (FF)
+     - 0
+     - 0
+     - see the sign-off record
+   * - B6
+     - ``rlq_slice-e``, as B5
+     - global route
+     - -14.3
+     - -0.02
+     - -33.3 (FF)
+     - 0
+     - not run
+     - not recorded
    * - X1
      - ``rlq_slice-n`` final, M5 straps over the regfile macros (drop only)
      - GDS
@@ -211,3 +229,4 @@ Records:
 * T3, T4: `First top clock tree and global route <top-first-backend.rst>`_
 * W3: `Virus to sustained power on the final slices <power-ratio-final.rst>`_
 * T5 to T7: `Top after the request and ingress changes <top-second-backend.rst>`_
+* B5, B6: `Second slice pass: regfile straps and leaf buffers <slice-second-pass.rst>`_

@@ -11,6 +11,9 @@ east slice through the same flow to global route. Its detailed route could
 not start while the north and top routes held the memory, so the east
 variant's final layout is still that of B4.
 
+.. image:: img/slice_n5_routed.png
+   :width: 300
+
 Power grid and clock pin slew
 -----------------------------
 

@@ -182,7 +182,7 @@ each run gives the tool's own lines, the cause and what followed.
      - not recorded
    * - T7
      - ``rlq_top``, SM port buffers at their pins
-     - global route
+     - global route; detailed route not finished (95 violations after 10 iterations)
      - -17
      - -0.03
      - +4.4 (FF), +5.3 (SS), SM inputs left out

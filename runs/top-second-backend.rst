@@ -100,4 +100,24 @@ net repair buffers them: ``u_req_merge_north.req_ready[0]`` sees its clock at
 buffer. Repair absorbs the skew with sizing and hold buffers, but a tree
 that follows the L would need fewer of both.
 
+Detailed route of T7
+--------------------
+
+Detailed routing ran with 8 threads and peaked at 27 GB. The violations fell
+fast over the first iterations and then slowly, mostly M5 spacing and
+end-of-line rules (the table is that of iteration 7)::
+
+    iteration   0      1      2      3      4      5      6      7      8      9     10
+    violations  21672  2856   1929   349    158    150    115    114    107    98     95
+
+    Viol/Layer          M2     M3     V3     M4     M5     V5     M6
+    EOL                  1      0      0      1     14      0      0
+    Metal Spacing        1      6      0     17     37      0      4
+    Short                2      2      1      3      5      1      3
+
+The route was still converging after 10 iterations when this pass closed, so
+T7 has no routed database, and fill, extraction, GDS and the top's sign-off
+were not run. Where the M5 violations lie was not read, because the router
+writes its marker report only at its end.
+
 Not run: detailed routing of T5 and T6.

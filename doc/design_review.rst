@@ -219,7 +219,7 @@ project's scripts.
        slice is a register that is low only while both entries are full.
        The arm's pick reads only the buffers, so no path crosses two slices
        in one cycle, and one slice alone still moves a request every cycle.
-     - runs T3, T5, ``+test=sustained``, ``+test=random``
+     - runs T3, T7, ``+test=sustained``, ``+test=random``
    * - L2
      - The link return pins feed the linking of the per-slice ingress queues
        directly, about nine levels with their fan-out against the 535 ps
@@ -229,7 +229,7 @@ project's scripts.
        pick start from registers. The wake latency becomes seven cycles,
        the specification's limit, and the credit loop seven cycles, so the
        ingress buffer grows to 18 entries (D6).
-     - runs T3, T5, ``+test=latency``, ``+test=burst``
+     - runs T3, T7, ``+test=latency``, ``+test=burst``
    * - L3
      - The descriptor regfile macros take their supply through 45 M4 stripes
        8.36 um long that cross only one or two M5 straps of each net, so
@@ -251,7 +251,7 @@ project's scripts.
      - The buffers sit with the arm's pick, so the pop is local, and the
        long wire lies between the slice's registered request pins and the
        buffer's ready register, inside the 300 ps budgets of those pins.
-     - run T5
+     - run T7
    * - L5
      - With the seven-cycle credit loop and the link at its slowest,
        alternating loads of 3 and 4 lines returned as runs for one slice at

@@ -78,6 +78,15 @@ delay cell where the needed one would break setup took FF hold at global
 route from -35.0 to -8.5 ps with setup unchanged; it is not in the flow yet,
 because B5 was built without it.
 
+Own checks on the final north layout
+------------------------------------
+
+The scan shift through every chain and the four-state reset simulation pass
+on B5's final netlist (``scripts/check_scan.sh``, ``scripts/check_reset.sh
+--netlist``), and SLVT cells are 11.4% of its cells (``scripts/check_slvt.py``
+on the slice alone). The IR maps of both rails are drawn from its sign-off
+run (``scripts/ir_maps.py``).
+
 East at global route (B6)
 -------------------------
 

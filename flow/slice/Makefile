@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= n
 MODE ?= func
 LEVEL = rlq_slice-$(VARIANT)
-WORK = $(ROOT)/build/$(LEVEL)
+WORK ?= $(ROOT)/build/$(LEVEL)
 RESULTS = $(WORK)/results/asap7/$(LEVEL)/base
 LOGS = $(WORK)/logs/asap7/$(LEVEL)/base
 STAMPS = $(WORK)/stamps

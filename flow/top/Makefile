@@ -80,9 +80,15 @@ place: pdn
 # threads than the rest.
 ROUTE_THREADS ?= 8
 GRT_HOLD_REPAIR ?= 1
+# Detailed routing stops after ten iterations, and antenna repair gets one
+# round of three (see route.tcl for the reason).
+ROUTE_END_ITER ?= 10
+ROUTE_ANTENNA_ROUNDS ?= 1
+ROUTE_ANTENNA_END_ITER ?= 3
 SLICE_CORNER_LIBS = $(foreach corner,slow fast,$(SLICE_N_VIEWS)/rlq_slice_n_$(corner).lib $(SLICE_E_VIEWS)/rlq_slice_e_$(corner).lib)
 BACKEND = $(TOP_DIR)/load.tcl $(TOP_DIR)/repair.sdc $(CONSTRAINTS) $(SLICE_LEFS) $(SLICE_CORNER_LIBS)
-BACKEND_RUN = env TOP_STAGE_INPUT=$(1) ROUTE_THREADS=$(ROUTE_THREADS) GRT_HOLD_REPAIR=$(GRT_HOLD_REPAIR) $(OPENROAD) $(TOP_DIR)/$(2).tcl $(BUILD)/logs/$(3).log
+BACKEND_RUN = env TOP_STAGE_INPUT=$(1) ROUTE_THREADS=$(ROUTE_THREADS) GRT_HOLD_REPAIR=$(GRT_HOLD_REPAIR) \
+  ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) ROUTE_ANTENNA_END_ITER=$(ROUTE_ANTENNA_END_ITER) $(OPENROAD) $(TOP_DIR)/$(2).tcl $(BUILD)/logs/$(3).log
 
 # Build the clock trees and the slice feeds, then repair setup and hold.
 cts: place

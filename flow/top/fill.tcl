@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] load.tcl]
 
 # Fill the free sites once the routing is done
 # Filler cells carry only the rails, so they cannot break spacing to the
-# routed pins.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# routed pins. The filler placer matches each gap to its neighbours'
+# threshold voltage, so the SLVT fillers are listed beside the LVT ones.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

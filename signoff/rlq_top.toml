@@ -45,6 +45,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, and the interface ignores bits 1:0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]

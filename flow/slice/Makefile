@@ -93,7 +93,7 @@ BACKEND = $(ROOT)/flow/slice/load.tcl $(ROOT)/flow/slice/repair.sdc $(COMMON_SET
 BACKEND_RUN = env SLICE_STAGE_INPUT=$(1) $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/$(2).mk run \
   RUN_SCRIPT=$(ROOT)/flow/slice/$(3).tcl RUN_LOG_NAME_STEM=$(4)
 
-.PHONY: cts route eco final gds handoff
+.PHONY: cts route eco eco-metal final gds handoff
 
 # Build the clock tree and repair setup and hold on it.
 cts: place
@@ -116,6 +116,13 @@ route: cts
 eco: route
 	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/fill.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
 	  $(call BACKEND_RUN,5_3_fill.odb,eco,eco,5_4_eco)
+
+# Try the metal ECO on the filled slice: setup and hold repair with useful
+# skew on the entry gates, then the changed nets routed again. It writes
+# 5_4_eco_metal.odb beside the stage chain, which it does not feed yet.
+eco-metal: route
+	@$(STAGE) eco-metal $(RESULTS)/5_4_eco_metal.odb $(STAMPS)/fill.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_metal.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
+	  $(call BACKEND_RUN,5_3_fill.odb,eco,eco_metal,5_4_eco_metal)
 
 # Write the final database with its parasitics, then time it in each mode at
 # slow and fast, and the clock pins at typical.

@@ -51,6 +51,23 @@ names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "register addresses are byte addresses of 32-bit registers, and the interface ignores bits 1:0"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port_core.core_ack"]
+reason = "four-phase register port: request into clk and acknowledge into reg_clk, each through rlq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+to = ["u_reg_port_core.access_write", "u_reg_port_core.access_addr", "u_reg_port_core.access_wdata"]
+reason = "held by the protocol from request to acknowledge, and captured on clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port_core.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held on clk until the request falls, and captured on reg_clk only behind the synchronized acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]

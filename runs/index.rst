@@ -200,13 +200,22 @@ each run gives the tool's own lines, the cause and what followed.
      - see the sign-off record
    * - B6
      - ``rlq_slice-e``, as B5
-     - global route
-     - -14.3
-     - -0.02
-     - -33.3 (FF)
+     - GDS, sign-off
+     - -32.0
+     - -0.12
+     - -27.4 (FF)
      - 0
-     - not run
-     - not recorded
+     - 0
+     - see the sign-off record
+   * - T8
+     - ``rlq_top`` with the views of B5 and B6
+     - GDS, sign-off (361 routing violations after 10 iterations)
+     - -137 (flow)
+     - -7.1 (flow)
+     - -24.9 (FF, flow)
+     - 0
+     - 361
+     - see the record
    * - X1
      - ``rlq_slice-n`` final, M5 straps over the regfile macros (drop only)
      - GDS
@@ -230,3 +239,4 @@ Records:
 * W3: `Virus to sustained power on the final slices <power-ratio-final.rst>`_
 * T5 to T7: `Top after the request and ingress changes <top-second-backend.rst>`_
 * B5, B6: `Second slice pass: regfile straps and leaf buffers <slice-second-pass.rst>`_
+* T8: `Top to GDS <top-routed-first.rst>`_

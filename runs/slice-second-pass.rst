@@ -87,14 +87,68 @@ on B5's final netlist (``scripts/check_scan.sh``, ``scripts/check_reset.sh
 on the slice alone). The IR maps of both rails are drawn from its sign-off
 run (``scripts/ir_maps.py``).
 
-East at global route (B6)
--------------------------
+East slice (B6)
+---------------
 
 After its clock tree the east slice had -10.4 ps setup at SS, +2.2 ps hold at
 FF and 51.2 ps clock pin slew at SS. After global route: setup -14.3 ps on
 the same entry gate enables, hold -33.3 ps at FF on the SM issue inputs, no
-overflow. An IR estimate at global route with the north workload's instance
-power gave 0.38% on both rails.
+overflow (29.4% of the capacity used). Detailed routing took 1 h 28 min with
+6 threads and ended with no violation. The ECO stage swapped 100 cells to
+SLVT on the routed database.
 
-Not run: the east variant's detailed route, ECO, final layout and sign-off
-with these changes; flat timing with B5.
+.. image:: img/slice_e6_routed.png
+   :width: 300
+
+Its full sign-off (``signoff run signoff/rlq_slice.toml -D variant=e
+--record``) is FAIL with 24 checks passed: IR now passes, and the row that
+listed it is gone from the pending list. Electrical fails, and slack is
+open::
+
+    drop/VDD  0.376% (at most 0.6), drop/VSS  0.442% (at most 0.6); B4 had 0.88% and 0.93%
+    slew/func/SS   0.345 ns (at most 0.32) at _32037_/B3; 24 pins over, all on net4434
+    setup/func/SS  -0.032 ns, u_slice.return_tag[11]$_DFF_P_/QN to
+                   u_slice.u_return_buffer.g_bank[1].g_entry[1].u_entry_gate.u_icg/ENA; 13 of 10462 endpoints miss
+    hold/func/FF   -0.027384 ns, sm_iss_warp[1] to u_slice.u_issue.g_slot[0].warp_q[1]$_DFF_P_/D; 49 of 10462 endpoints miss
+    hold/func/TT   -0.004979 ns, 7 endpoints
+
+.. image:: img/slice_e6_ir_vdd.png
+   :width: 300
+
+.. image:: img/slice_e6_ir_vss.png
+   :width: 300
+
+``net4434`` is the output of the placement buffer ``place4445``, a BUFx5
+with 30 loads whose routed wire is longer than placement estimated. Setup
+and hold repeat the north variant's two misses.
+
+The scan shift through every chain and the four-state reset simulation pass
+on B6's final netlist (``scripts/check_scan.sh``, ``scripts/check_reset.sh
+--netlist``). Its virus-to-sustained power ratio on the final netlist is
+1.241 against 1.3 (``scripts/power_ratio.sh``, B4 had 1.252).
+
+Metal ECO trial
+---------------
+
+The ECO stage of B5 and B6 only swaps threshold voltages, because nothing
+routes changed nets after it. A metal ECO (``flow/slice/eco_metal.tcl``,
+target ``eco-metal``) repairs on the extracted slice and routes the changed
+nets again. Its steps are extraction in a session of its own, removing the
+fillers, a delay cell (HB1xp67) on the clock pin of each entry gate that
+misses setup, setup repair with a 10 ps margin, and delay cells for hold
+with a 5 ps margin where setup allows. Only new and resized cells are
+legalized, and the wires come off every net whose pins changed. Incremental
+global route, detailed route and fill follow.
+
+On B6 the repair itself took the flow's extracted timing from -37.1 ps setup
+and -33.5 ps FF hold to +9.6 ps setup and 0.0 ps hold, with 480 cells new or
+resized and 1,304 nets to route again. On a copy of B5 it reached -4.2 ps
+setup and -2.9 ps FF hold. The detailed route of the changed nets went from
+2,639 violations to 3 in four iterations on B6, but each iteration took 10
+to 20 minutes over the whole slice, and the three violations stayed. The
+run was stopped, and B6 went to sign-off with the threshold-voltage ECO.
+The metal ECO now has an eight-iteration cap and writes
+``5_4_eco_metal.odb`` beside the stage chain. It does not feed the final
+stage until one of its routes ends clean and signs off.
+
+Not run: the metal ECO to the end on either variant, and its sign-off.

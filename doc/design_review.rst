@@ -7,7 +7,8 @@ part of the plan and the interface specification. Findings R1 to R10 and M1 to
 M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
-the same way. L3 is still open.
+the same way. L7 to L9 were found by the top's first run to GDS, and are
+open.
 
 The last column names what shows the fix: a testbench run, one of the two
 protocol models (the tag life-cycle model and the pipeline model), the
@@ -236,11 +237,11 @@ project's scripts.
        the static drop inside the slice reaches 0.88% (VDD) and 0.93% (VSS)
        against its 0.6% share.
      - serious
-     - Open. M5 straps of their own over the regfile macros, at a finer
-       pitch than the core grid's, and the macros' clock buffers in full
-       rows under a strap. Straps at a 1.08 um pitch alone gave 0.46% and
-       0.73%, with the worst points moved to those buffers.
-     - runs B3, B4 and X1, ``signoff`` ir
+     - M5 straps of their own over the regfile macros, at a finer pitch
+       than the core grid's, and the macros' clock buffers in full rows
+       under a strap. The drop is now 0.50% and 0.41% (north) and 0.38% and
+       0.44% (east).
+     - runs X1, B5, B6, ``signoff`` ir
    * - L4
      - With L1's request buffers beside each slice and the arm's pick toward
        the junction, one slice alone keeps one request a cycle only if the
@@ -271,3 +272,32 @@ project's scripts.
      - The interface states the two-level rule, the one-in-eight share that
        it keeps, and that the order beyond that share is free.
      - ``+test=random``
+   * - L7
+     - Both pin rows of the notch end 2 um from its inner corner, where the
+       lower arm's rows also end and the junction's registers and port
+       buffers crowd. The top's detailed route leaves 254 of its 361
+       violations in a 2 x 3 um spot there.
+     - serious
+     - Open. Start both pin rows several um from the corner and keep a
+       placement keep-out in the corner itself.
+     - run T8
+   * - L8
+     - The spine's M7 straps stand 21.6 um apart, and rows begin at the
+       notch edges with no strap near them. The top's static drop reaches
+       5.76% (VSS) and 5.54% (VDD) against its 1.8% share, at the junction
+       and along the east spine's notch edge.
+     - serious
+     - Open. A strap pair along each notch edge and a denser pitch over the
+       junction, weighed against the M3 and M5 tracks of the spine's buses.
+     - run T8, ``signoff`` ir
+   * - L9
+     - The slice outline follows ``CORE_UTILIZATION`` and its pins follow the
+       slice's own placement, so a slice rebuilt with a few cells more or
+       less no longer fits a top routed against its older views, and a top
+       balanced to a view written before detailed routing clocks the
+       slice's registers up to 130 ps late.
+     - serious
+     - Open. Fix the slice outline and its pin places in the floorplan
+       script, and write the views that the top builds on from the routed
+       slice only.
+     - runs T8, B5, B6, ``scripts/flat_timing.sh``

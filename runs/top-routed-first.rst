@@ -68,5 +68,70 @@ to the extracted wires. Those paths were not read further in this pass.
 Sign-off
 --------
 
-See the sign-off section below, written from ``signoff run
-signoff/rlq_top.toml --record`` on T8.
+The full ``signoff run signoff/rlq_top.toml`` on T8 passed lock, size,
+structure, design, equivalence, bench, RTL, coverage, gate-level simulation
+(memory BIST included), grid, mutants, power, parasitics, corners and
+placement. Its DRC cuts the die into 867 windows and had finished 283 of them
+after 45 minutes on 8 cores, so the run did not end in this pass and its
+figures are not in ``runs/signoff.csv``. The results of the checks that it
+finished::
+
+    crossings   FAIL  81 crossings of the register port with no [[crossing]] entry
+    ir          ERROR the bump sources lie on no M9 wire (the outline had shrunk)
+    electrical  FAIL  slew 444 pins over at SS, worst input355/Y 0.436 ns (at most 0.32);
+                      scan_out[64], scan_out[65], scan_out[67] meet logic with no buffer
+    slack       FAIL  setup/func/SS   -137.1 ps, u_slice_0/rtn_drop[0] to u_reg_block.drop[0], 267 endpoints
+                      output_setup/func/SS -24.8 ps, u_slice_4/sm_drn_data[44] to sm4_drn_data[44]
+                      hold/func/SS    -79.3 ps, u_xbar_final_4.rtn_tag[15] to u_slice_4/rtn_tag[15], 407 endpoints
+                      hold/func/FF    -70.3 ps, same path, 550 endpoints
+                      hold/shift/SS   -632.0 ps, reg_rst_n to u_reset_ctrl.u_port_sync.stage1
+
+The configuration now lists the register port's crossings (a synchronizer
+each way, and the held address, data and read data as qualified buses), and
+``--only crossings`` passes with them. The bump sources were written again
+from T8's power grid, and ``--only ir`` then measured the drop::
+
+    drop/VSS  5.7563 % (at most 1.8), 40.3 mV at clkfeed_u_slice_0_0 (371.52, 540.54)
+    drop/VDD  5.5424 % (at most 1.8), 38.8 mV at clkfeed_u_slice_2_0 (371.52, 540.81)
+
+.. image:: img/top_t8_ir_vss.png
+   :width: 400
+
+.. image:: img/top_t8_ir_vdd.png
+   :width: 400
+
+The mean drop is 0.22%. The peaks lie at the junction and along the east
+spine's notch edge, where rows begin at the notch and the spine's M7 straps
+stand 21.6 um apart, so the 18 nm M1 and M2 rails carry the current of the
+first cells of each row a long way. The spine's straps were kept sparse for
+the M3 and M5 tracks of its buses; the next grid needs a strap pair along
+each notch edge and a denser pitch over the junction.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` read the final netlists and SPEF of the top and
+both slices (every mode, SS and FF) and fails::
+
+    func slow setup WNS -141.1 ps (2,465 endpoints, TNS -70.1 ns)
+    func slow hold  WNS  -84.3 ps (491 endpoints)
+    func fast hold  WNS  -73.7 ps (848 endpoints)
+    shift slow hold WNS -632.0 ps, shift fast hold WNS -404.1 ps
+
+The east slices' registers are clocked 94 to 130 ps after the top's at SS,
+and the north slices' 20 to 54 ps after. The top's tree was balanced to the
+east view written from B6's global-route database, whose insertion delay was
+180.6 ps at SS, while the routed east slice reports a mean register clock
+arrival of 270.7 ps on its own. The hold misses into ``u_slice_4`` follow
+from that. Top views must come from the routed slice, as the flow does when
+the slices are built first.
+
+Own checks
+----------
+
+The scan shift through every chain passes on T8's final netlist
+(``scripts/check_scan.sh``), the outline, slice places and channels pass
+(``scripts/check_outline.sh``), and SLVT cells are 10.2% over the top and
+its eight slices (``scripts/check_slvt.py``).
+
+Not run to the end: the top's sign-off DRC (see above).

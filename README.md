@@ -8,7 +8,7 @@ its SM and its warp woken. The block is eight slices of one RTL (`rlq_slice`,
 ten SRAM macros each, hardened in a north and an east floorplan variant) under
 a shared L-shaped top (`rlq_top`), in ASAP7 at 943 ps (1.06 GHz).
 
-![North slice variant after routing (run B5), metal layers M2 to M6](runs/img/slice_n5_routed.png)
+![The top after routing (run T8), with the eight slices' layouts merged](runs/img/top_routed_t8.png)
 
 The specification is in `doc/`: the interface (ports, registers, resets and
 the outcome wherever requests meet), the plan (units, pipeline, floorplan,
@@ -18,49 +18,49 @@ review table. Runs and their records are in `runs/`.
 ## Status
 
 Nothing is signed off. RTL freeze is declared in the plan, at the commit
-that added the top's request buffers and link pin registers. The north slice
-was rebuilt on the frozen RTL and its full `signoff run` is OPEN with only
-slack open (B5). The east slice's recorded sign-off is still that of B4,
-before RTL freeze and the IR fix. The top reaches global route without
-overflow and nearly meets timing (T7); its detailed route was still
-converging when this pass closed, so it has no routed database, GDS or
-sign-off yet. Each figure below names the run that made it, and figures that
-rest on the typical-only SRAM views are estimates.
+that added the top's request buffers and link pin registers. Every level now
+has a routed database and GDS from the committed scripts, and a full `signoff
+run` of each is recorded in `runs/signoff.csv`: the north slice is OPEN with
+only slack open (B5), the east slice FAILS on slew and has slack open (B6),
+and the top (T8) FAILS, with its misses listed in `signoff/pending`. Each
+figure below names the run that made it, and figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained returns per cycle | at least 2.0 | 2.0, and 2.0 with every credit used at the contract's latest | bench `+test=sustained` |
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
-| Slice setup at SS, 943 ps, every mode | no negative slack | north -38.0 ps (B5), east +1.0 ps (B4), sign-off, routed | B5, B4 |
-| Slice hold at FF and SS, every mode | no negative slack | north -30.9 ps (B5), east -1.4 ps (B4) at FF, sign-off, routed | B5, B4 |
-| Top setup at SS, 943 ps | no negative slack | -17 ps after global route, with the views of B3 and B4 | T7 |
-| Top hold at SS and FF | no negative slack | +5.3 and +4.4 ps after global route, SM inputs left to the slices | T7 |
-| Clock pin slew at TT | at most 60 ps | north 52.0 ps (B5), east met (B4) | B5, B4 |
-| SLVT share | at most 25% | north 11.4% (B5), east 10.9% (B4) | B5, B4 |
-| Slice starting utilization | 54% | 54.2% at the floorplan, 58.5% (north) and 58.4% (east) final | B3, B4 |
-| Channels between slices | at most 12 um | 4.2 to 4.7 um | T3 |
-| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.50%, VSS 0.41% (B5); east 0.88% and 0.93% (B4) | B5, B4 |
-| Static IR drop, top share | 1.8% per rail at virus power | not run, the top is not routed | |
-| Virus to sustained power | at least 1.3 | 1.174 (north), 1.252 (east) on the B3 and B4 netlists | W3 |
+| Slice setup at SS, 943 ps, every mode | no negative slack | north -38.0 ps (B5), east -32.0 ps (B6), sign-off, routed | B5, B6 |
+| Slice hold at FF and SS, every mode | no negative slack | north -30.9 ps (B5), east -27.4 ps (B6) at FF, sign-off, routed | B5, B6 |
+| Top setup at SS, 943 ps | no negative slack | -137 ps in sign-off with the slice views, -141 ps flat | T8 |
+| Top hold at SS and FF | no negative slack | -79 ps (SS) and -70 ps (FF) in sign-off, -84 and -74 ps flat; -632 ps in shift | T8 |
+| Clock pin slew at TT | at most 60 ps | north 52.0 ps (B5), east met (B6) | B5, B6 |
+| SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
+| Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
+| Channels between slices | at most 12 um | 4.1 (north) and 5.4 um (east) | T8 |
+| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.50%, VSS 0.41% (B5); east 0.38% and 0.44% (B6) | B5, B6 |
+| Static IR drop, top share | 1.8% per rail at virus power | VDD 5.54%, VSS 5.76% at the junction and the spine's notch edge | T8 |
+| Virus to sustained power | at least 1.3 | 1.174 (north, W3), 1.241 (east, B6) | W3, B6 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
-| Slice DRC and LVS | clean | pass (sign-off decks) | B5, B4 |
+| Slice DRC and LVS | clean | pass (sign-off decks) | B5, B6 |
+| Top routing violations | none | 361 after ten router iterations, 254 of them at the notch's inner corner | T8 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,148 synthesized cells at freeze) | S1, B5 |
 
 Closed: the specification and review table, both protocol models (`make
 model`), the full RTL with 80 macros and memory BIST, frozen after the
 changes that the layout runs called for, the self-checking bench with twelve
 runs passing at every level and the mutant and coverage bars met in CI,
-constraints by mode at both levels, both slice variants through clock tree,
-routing, an SLVT-swap ECO, GDS and hand-off views, the north slice rebuilt
-within its IR share and clock slew limit, the gate-level bench (memory BIST
-included) on the final slice netlists, and the top's floorplan, power grid
-with its bumps, placement, clock tree and global route.
+constraints by mode at both levels, both slice variants and the top through
+clock tree, routing, fill and GDS with their hand-off views, the slices
+within their IR share, and the gate-level bench (memory BIST included) on
+the final netlists of every level.
 
-Open, each with its figure in `signoff/pending`: the top's detailed route,
-GDS and sign-off, and with them flat timing and the top's IR maps; the north
-slice's setup at the write-buffer entry gates and hold on the SM issue
-inputs; the east slice's rebuild with the IR fix; and the power ratio on the
-final netlists.
+Open, each with its figure in `signoff/pending`: the top's routing
+violations at the notch's inner corner, its IR drop, slew, setup and hold,
+flat timing across the levels, the slices' setup at the write-buffer entry
+gates and hold on the SM issue inputs (a metal ECO that clears them before
+its route is written but not yet in the stage chain), the east slice's slew
+on one net, and the power ratio.
 
 ## Tools
 

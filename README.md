@@ -19,10 +19,13 @@ review table. Runs and their records are in `runs/`.
 
 Nothing is signed off. RTL freeze is declared in the plan, at the commit
 that added the top's request buffers and link pin registers. Every level now
-has a routed database and GDS from the committed scripts, and a full `signoff
-run` of each is recorded in `runs/signoff.csv`: the north slice is OPEN with
-only slack open (B5), the east slice FAILS on slew and has slack open (B6),
-and the top (T8) FAILS, with its misses listed in `signoff/pending`. Each
+has a routed database and GDS from the committed scripts. The full `signoff
+run` of each slice is recorded in `runs/signoff.csv`: the north slice is OPEN
+with only slack open (B5), and the east slice FAILS on slew with slack open
+(B6). The top's full run (T8) finished every check but DRC, which was still
+working through its windows when this pass closed, so it is not recorded; it
+fails on slack, slew and IR drop, and its misses are listed in
+`signoff/pending`. Each
 figure below names the run that made it, and figures that rest on the
 typical-only SRAM views are estimates.
 

@@ -209,7 +209,7 @@ each run gives the tool's own lines, the cause and what followed.
      - see the sign-off record
    * - T8
      - ``rlq_top`` with the views of B5 and B6
-     - GDS; sign-off without its DRC (361 routing violations after 10 iterations)
+     - GDS, sign-off (361 routing violations after 10 iterations)
      - -137 (flow)
      - -7.1 (flow)
      - -24.9 (FF, flow)

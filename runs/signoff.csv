@@ -33,3 +33,21 @@ rlq_slice-n,setup_slack_ns,-0.037965
 rlq_slice-n,synth_cells,21148
 rlq_slice-n,timed_endpoints,32610
 rlq_slice-n,wire_length_um,275002
+rlq_top,bench_burst_returns_per_cycle,2
+rlq_top,bench_burst_returns_per_cycle_slow_link,2
+rlq_top,bench_returns_per_cycle,2
+rlq_top,bench_returns_per_cycle_slow_link,2
+rlq_top,bench_wake_latency_cycles,7
+rlq_top,cell_area_um2,7292.35
+rlq_top,core_area_um2,423148
+rlq_top,die_area_um2,424570
+rlq_top,excepted_endpoints,506
+rlq_top,exceptions,14
+rlq_top,hold_slack_ns,-0.631967
+rlq_top,max_delays_ns,10.943
+rlq_top,period_ns,0.943
+rlq_top,power_mw,599.423
+rlq_top,setup_slack_ns,-0.137049
+rlq_top,synth_cells,35412
+rlq_top,timed_endpoints,61387
+rlq_top,wire_length_um,923805

@@ -68,23 +68,30 @@ to the extracted wires. Those paths were not read further in this pass.
 Sign-off
 --------
 
-The full ``signoff run signoff/rlq_top.toml`` on T8 passed lock, size,
+The full ``signoff run signoff/rlq_top.toml --record`` on T8 took 1 h 45 min
+on 8 cores and ends SIGNOFF FAIL with 19 checks passed: lock, size,
 structure, design, equivalence, bench, RTL, coverage, gate-level simulation
-(memory BIST included), grid, mutants, power, parasitics, corners and
-placement. Its DRC cuts the die into 867 windows and had finished 283 of them
-after 45 minutes on 8 cores, so the run did not end in this pass and its
-figures are not in ``runs/signoff.csv``. The results of the checks that it
-finished::
+(memory BIST included), grid, mutants, power, parasitics, corners,
+placement, constrained, exceptions, SDC and goals. The failures::
 
-    crossings   FAIL  81 crossings of the register port with no [[crossing]] entry
-    ir          ERROR the bump sources lie on no M9 wire (the outline had shrunk)
-    electrical  FAIL  slew 444 pins over at SS, worst input355/Y 0.436 ns (at most 0.32);
-                      scan_out[64], scan_out[65], scan_out[67] meet logic with no buffer
-    slack       FAIL  setup/func/SS   -137.1 ps, u_slice_0/rtn_drop[0] to u_reg_block.drop[0], 267 endpoints
-                      output_setup/func/SS -24.8 ps, u_slice_4/sm_drn_data[44] to sm4_drn_data[44]
-                      hold/func/SS    -79.3 ps, u_xbar_final_4.rtn_tag[15] to u_slice_4/rtn_tag[15], 407 endpoints
-                      hold/func/FF    -70.3 ps, same path, 550 endpoints
-                      hold/shift/SS   -632.0 ps, reg_rst_n to u_reset_ctrl.u_port_sync.stage1
+    crossings   81 crossings of the register port with no [[crossing]] entry
+    ir          the bump sources lie on no M9 wire (the outline had shrunk)
+    electrical  slew 444 pins over at SS, worst input355/Y 0.436 ns (at most 0.32);
+                scan_out[64], scan_out[65], scan_out[67] meet logic with no buffer
+    slack       setup/func/SS   -137.1 ps, u_slice_0/rtn_drop[0] to u_reg_block.drop[0], 267 endpoints
+                output_setup/func/SS -24.8 ps, u_slice_4/sm_drn_data[44] to sm4_drn_data[44]
+                hold/func/SS    -79.3 ps, u_xbar_final_4.rtn_tag[15] to u_slice_4/rtn_tag[15], 407 endpoints
+                hold/func/FF    -70.3 ps, same path, 550 endpoints
+                hold/shift/SS   -632.0 ps, reg_rst_n to u_reset_ctrl.u_port_sync.stage1
+    clocks      port skew 66.2 ps against 47.2 ps at u_reset_ctrl.link_ready;
+                clock pin slew 113.5 ps at TT at u_crossbar.stay_select[11]
+    drc         36,826 V6 spacing markers in the spine grid's via stacks, 2,952 'M5 may
+                not bend' at the east edge's port pins, 69 M4, M5 and V4 spacing markers
+                (867 of 4,332 windows)
+    routing     cut shorts and cut spacing; those the report lists lie at the notch's corner
+    lvs         9 shorts; the six nets looked up are all among the route's violations
+    macros      the east LEF differs from the one T8 was built with (obstructions 0.09 um)
+    levels      the east slice's sign-off fails and the north slice's is open
 
 The configuration now lists the register port's crossings (a synchronizer
 each way, and the held address, data and read data as qualified buses), and
@@ -134,4 +141,3 @@ The scan shift through every chain passes on T8's final netlist
 (``scripts/check_outline.sh``), and SLVT cells are 10.2% over the top and
 its eight slices (``scripts/check_slvt.py``).
 
-Not run to the end: the top's sign-off DRC (see above).

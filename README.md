@@ -22,9 +22,9 @@ that added the top's request buffers and link pin registers. Every level now
 has a routed database and GDS from the committed scripts. The full `signoff
 run` of each slice is recorded in `runs/signoff.csv`: the north slice is OPEN
 with only slack open (B5), and the east slice FAILS on slew with slack open
-(B6). The top's full run (T8) finished every check but DRC, which was still
-working through its windows when this pass closed, so it is not recorded; it
-fails on slack, slew and IR drop, and its misses are listed in
+(B6). The top's full run (T8) is recorded too and FAILS with 19 checks
+passed, on its routing at the notch's inner corner, its grid's via spacing,
+IR drop, slew, clock skew and slack. Every miss is listed with its figure in
 `signoff/pending`. Each
 figure below names the run that made it, and figures that rest on the
 typical-only SRAM views are estimates.

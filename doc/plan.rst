@@ -673,9 +673,11 @@ macros over the core.
    * - Core at 54%, (6,180 + 2,950) / 0.54
      - about 16,900 um2, 130 x 130 um
 
-The synthesized cell area replaces the estimate and sets the final size. Both
-variants have the same outline, because they share one netlist. Routing uses
-M1 to M6.
+The synthesized cell area replaces the estimate and sets the final size. At
+RTL freeze the slice is a 135 um square, 18,222.6 um2 at 54% starting
+utilization. The specification holds this outline as a goal on the die area,
+between 18,000 and 18,450 um2, about 1% either way. Both variants have the
+same outline, because they share one netlist. Routing uses M1 to M6.
 
 Macros are placed on the core edge and are never rotated, only mirrored. The
 kit macros have all their pins on the west edge in M4, so mirroring about the
@@ -778,6 +780,13 @@ as follows.
    * - Channels between slices
      - Plain, as narrow as the placement grid and row halos allow, and never
        over 12 um
+
+At RTL freeze the bounding box of the L is 424,570 um2: eight 135 um slices,
+the 50 um spine and channels of at most 12 um. The specification holds the
+top's die area to at most 430,000 um2, which leaves about 1% for the spine's
+final width. The top's own logic is planned at 35,000 cells, its synthesized
+count at RTL freeze. The first estimate of 12,000 cells left out the 16-entry
+return ingress, the spine registers beside each slice and the request buffers.
 
 The north arm runs across the full width. Slices ``u_slice_0`` to
 ``u_slice_3`` sit side by side in it, from west to east, with the spine below

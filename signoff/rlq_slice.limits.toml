@@ -32,3 +32,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 54% starting utilization gives a 135 um square
+# (18,222.6 um2). The goal holds it within about 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 18000
+max = 18450

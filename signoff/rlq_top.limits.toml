@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic, as a ceiling: twice its estimate of 12,000 cells.
-cells = 24000
+# Planned size of the top's own logic: its synthesized count at RTL freeze, about
+# 35,000 cells. The first estimate of 12,000 left out the 16-entry return ingress,
+# the spine registers beside each slice and the request buffers.
+cells = 35000
 
 [limits]
 # The specification's 3% per rail at 1.25 times power-virus power is 2.4% at the
@@ -91,3 +93,10 @@ min = 2.0
 [[goal]]
 figure = "bench_wake_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: the L's bounding box around eight slices, the 50 um
+# spine and channels of at most 12 um is 424,570 um2. About 1% is left for the
+# spine's final width.
+[[goal]]
+figure = "die_area_um2"
+max = 430000

@@ -7,5 +7,3 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/eco.mk
 export SLICE_ECO_VT_SETUP_MARGIN = 5
 export SLICE_ECO_VT_SETUP_FLOOR = 3
 
-# The clock's setup uncertainty in ps, restored on the macros' clock pins.
-export SLICE_ECO_VT_MACRO_SETUP_UNCERTAINTY = 28

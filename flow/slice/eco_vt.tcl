@@ -25,12 +25,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Read the constraints again, so that the port budgets count from the clock
-# arrivals on the extracted wires. The macros' clock pins then get the
-# clock's setup uncertainty back. The repair constraints' hold uncertainty
-# on those pins replaces it, and left the macro inputs 28 ps better in the
-# flow than at sign-off.
+# arrivals on the extracted wires.
 read_sdc $::env(SLICE_REPAIR_SDC)
-set_clock_uncertainty -setup $::env(SLICE_ECO_VT_MACRO_SETUP_UNCERTAINTY) [get_pins -quiet {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 set_propagated_clock [all_clocks]
 report_stage "eco: routed"
 

@@ -31,7 +31,10 @@ repair_timing_helper -setup
 # stops at the launching clock pin.
 set hold_cells $::env(SLICE_HOLD_CELLS)
 set slow_delays {40 70 110 170}
-set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+# The path search takes the libraries' unit (ps), and a path's slack comes
+# back in seconds.
+set margin_ps $::env(HOLD_SLACK_MARGIN)
+set margin [expr {$margin_ps * 1e-12}]
 set clock_pins {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -45,7 +48,7 @@ for {set round 1} {$round <= 10} {incr round} {
   set misses {}
   foreach scene {fast slow} {
     set scale [expr {$scene eq "fast" ? 1.0 : 2.5}]
-    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max $margin_ps] {
       set pins {}
       foreach pin [[$end path] pins] {
         set name [get_full_name $pin]

@@ -13,5 +13,9 @@ set_false_path -setup -from [get_ports scan_en]
 
 # Repair the macro data inputs to 8 ps more hold slack than the flip-flops.
 # Their wires are long and routed late, and extraction took up to 6 ps off
-# the hold slack that global routing showed there.
-set_clock_uncertainty -hold 16 [get_pins -quiet {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+# the hold slack that global routing showed there. An uncertainty on a pin
+# replaces the clock's for both checks, so the pins get the clock's 28 ps of
+# setup uncertainty as well.
+set macro_clock_pins [get_pins -quiet {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+set_clock_uncertainty -setup 28 $macro_clock_pins
+set_clock_uncertainty -hold 16 $macro_clock_pins

@@ -262,7 +262,11 @@ descriptors of the groups whose number ``{warp, group}`` has bit 0 equal to
 ``d``.
 
 If a drop count increments in the same cycle as a clear of its field, the
-clear wins.
+clear wins. The top registers each ``rtn_drop`` pulse beside its slice and
+again in the register block, so a count changes on the third ``clk`` edge
+after the pulse. A clear does not remove a drop whose pulse came in the two
+cycles before it, and a read can miss a drop whose pulse came fewer than
+three cycles earlier.
 
 Slice ports (``rlq_slice``)
 ---------------------------

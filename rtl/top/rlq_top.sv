@@ -209,6 +209,7 @@ module rlq_top
   logic [SLICES-1:0]                   slice_rtn_valid;
   logic [SLICES-1:0][HALF_BITS-1:0]    slice_rtn_data;
   logic [SLICES-1:0][RTN_TAG_BITS-1:0] slice_rtn_tag;
+  logic [SLICES-1:0][2:0]              slice_drop;
   logic [SLICES-1:0][2:0]              slice_rtn_drop;
   logic [SLICES-1:0]                   slice_req_valid;
   logic [SLICES-1:0][REQ_BITS-1:0]     slice_req_data;
@@ -290,7 +291,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[0]),
     .rtn_data   (slice_rtn_data[0]),
-    .rtn_tag    (slice_rtn_tag[0])
+    .rtn_tag    (slice_rtn_tag[0]),
+    .slice_drop (slice_drop[0]),
+    .drop       (slice_rtn_drop[0])
   );
 
   rlq_xbar_final u_xbar_final_1 (
@@ -303,7 +306,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[1]),
     .rtn_data   (slice_rtn_data[1]),
-    .rtn_tag    (slice_rtn_tag[1])
+    .rtn_tag    (slice_rtn_tag[1]),
+    .slice_drop (slice_drop[1]),
+    .drop       (slice_rtn_drop[1])
   );
 
   rlq_xbar_final u_xbar_final_2 (
@@ -316,7 +321,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[2]),
     .rtn_data   (slice_rtn_data[2]),
-    .rtn_tag    (slice_rtn_tag[2])
+    .rtn_tag    (slice_rtn_tag[2]),
+    .slice_drop (slice_drop[2]),
+    .drop       (slice_rtn_drop[2])
   );
 
   rlq_xbar_final u_xbar_final_3 (
@@ -329,7 +336,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[3]),
     .rtn_data   (slice_rtn_data[3]),
-    .rtn_tag    (slice_rtn_tag[3])
+    .rtn_tag    (slice_rtn_tag[3]),
+    .slice_drop (slice_drop[3]),
+    .drop       (slice_rtn_drop[3])
   );
 
   rlq_xbar_final u_xbar_final_4 (
@@ -342,7 +351,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[4]),
     .rtn_data   (slice_rtn_data[4]),
-    .rtn_tag    (slice_rtn_tag[4])
+    .rtn_tag    (slice_rtn_tag[4]),
+    .slice_drop (slice_drop[4]),
+    .drop       (slice_rtn_drop[4])
   );
 
   rlq_xbar_final u_xbar_final_5 (
@@ -355,7 +366,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[5]),
     .rtn_data   (slice_rtn_data[5]),
-    .rtn_tag    (slice_rtn_tag[5])
+    .rtn_tag    (slice_rtn_tag[5]),
+    .slice_drop (slice_drop[5]),
+    .drop       (slice_rtn_drop[5])
   );
 
   rlq_xbar_final u_xbar_final_6 (
@@ -368,7 +381,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[6]),
     .rtn_data   (slice_rtn_data[6]),
-    .rtn_tag    (slice_rtn_tag[6])
+    .rtn_tag    (slice_rtn_tag[6]),
+    .slice_drop (slice_drop[6]),
+    .drop       (slice_rtn_drop[6])
   );
 
   rlq_xbar_final u_xbar_final_7 (
@@ -381,7 +396,9 @@ module rlq_top
     .lane_data  (lane_data),
     .rtn_valid  (slice_rtn_valid[7]),
     .rtn_data   (slice_rtn_data[7]),
-    .rtn_tag    (slice_rtn_tag[7])
+    .rtn_tag    (slice_rtn_tag[7]),
+    .slice_drop (slice_drop[7]),
+    .drop       (slice_rtn_drop[7])
   );
 
   // Request merge
@@ -498,7 +515,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[0]),
     .rtn_data      (slice_rtn_data[0]),
     .rtn_tag       (slice_rtn_tag[0]),
-    .rtn_drop      (slice_rtn_drop[0]),
+    .rtn_drop      (slice_drop[0]),
     .req_valid     (slice_req_valid[0]),
     .req_data      (slice_req_data[0]),
     .req_ready     (slice_req_ready[0]),
@@ -533,7 +550,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[1]),
     .rtn_data      (slice_rtn_data[1]),
     .rtn_tag       (slice_rtn_tag[1]),
-    .rtn_drop      (slice_rtn_drop[1]),
+    .rtn_drop      (slice_drop[1]),
     .req_valid     (slice_req_valid[1]),
     .req_data      (slice_req_data[1]),
     .req_ready     (slice_req_ready[1]),
@@ -568,7 +585,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[2]),
     .rtn_data      (slice_rtn_data[2]),
     .rtn_tag       (slice_rtn_tag[2]),
-    .rtn_drop      (slice_rtn_drop[2]),
+    .rtn_drop      (slice_drop[2]),
     .req_valid     (slice_req_valid[2]),
     .req_data      (slice_req_data[2]),
     .req_ready     (slice_req_ready[2]),
@@ -603,7 +620,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[3]),
     .rtn_data      (slice_rtn_data[3]),
     .rtn_tag       (slice_rtn_tag[3]),
-    .rtn_drop      (slice_rtn_drop[3]),
+    .rtn_drop      (slice_drop[3]),
     .req_valid     (slice_req_valid[3]),
     .req_data      (slice_req_data[3]),
     .req_ready     (slice_req_ready[3]),
@@ -638,7 +655,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[4]),
     .rtn_data      (slice_rtn_data[4]),
     .rtn_tag       (slice_rtn_tag[4]),
-    .rtn_drop      (slice_rtn_drop[4]),
+    .rtn_drop      (slice_drop[4]),
     .req_valid     (slice_req_valid[4]),
     .req_data      (slice_req_data[4]),
     .req_ready     (slice_req_ready[4]),
@@ -673,7 +690,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[5]),
     .rtn_data      (slice_rtn_data[5]),
     .rtn_tag       (slice_rtn_tag[5]),
-    .rtn_drop      (slice_rtn_drop[5]),
+    .rtn_drop      (slice_drop[5]),
     .req_valid     (slice_req_valid[5]),
     .req_data      (slice_req_data[5]),
     .req_ready     (slice_req_ready[5]),
@@ -708,7 +725,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[6]),
     .rtn_data      (slice_rtn_data[6]),
     .rtn_tag       (slice_rtn_tag[6]),
-    .rtn_drop      (slice_rtn_drop[6]),
+    .rtn_drop      (slice_drop[6]),
     .req_valid     (slice_req_valid[6]),
     .req_data      (slice_req_data[6]),
     .req_ready     (slice_req_ready[6]),
@@ -743,7 +760,7 @@ module rlq_top
     .rtn_valid     (slice_rtn_valid[7]),
     .rtn_data      (slice_rtn_data[7]),
     .rtn_tag       (slice_rtn_tag[7]),
-    .rtn_drop      (slice_rtn_drop[7]),
+    .rtn_drop      (slice_drop[7]),
     .req_valid     (slice_req_valid[7]),
     .req_data      (slice_req_data[7]),
     .req_ready     (slice_req_ready[7]),

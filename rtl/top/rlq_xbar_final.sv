@@ -15,7 +15,11 @@ module rlq_xbar_final
   // slice return port
   output logic                         rtn_valid,
   output logic [HALF_BITS-1:0]         rtn_data,
-  output logic [RTN_TAG_BITS-1:0]      rtn_tag
+  output logic [RTN_TAG_BITS-1:0]      rtn_tag,
+
+  // drop pulses from the slice, toward the register block
+  input  logic [2:0]                   slice_drop,
+  output logic [2:0]                   drop
 );
 
   logic return_clk;
@@ -25,6 +29,17 @@ module rlq_xbar_final
       rtn_valid <= 1'b0;
     end else begin
       rtn_valid <= pick_valid;
+    end
+  end
+
+  // Register the drop pulses beside the slice. The register block sits at
+  // the junction, up to 500 um away, so its counters see each drop one cycle
+  // later than the slice signals it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop <= '0;
+    end else begin
+      drop <= slice_drop;
     end
   end
 

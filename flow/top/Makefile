@@ -50,14 +50,27 @@ synth: overrides
 	@ln -sf 1_2_yosys.v $(BUILD)/1_synth.v
 	@awk '/ cells$$/ {print "synthesized cells:", $$1}' $(BUILD)/reports/synth_stat.txt
 
-# Write the slice views from the slice databases, unless other views are given.
+# Build each slice to its final database and write its views from it,
+# unless other views are given. Either way the views must come from a final
+# database, since a placed or globally routed view gives the tree a wrong
+# insertion delay.
 slice-views:
 ifeq ($(SLICE_N_VIEWS),$(PROJECT_DIR)/build/rlq_slice-n)
-	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=n views
+	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=n final views \
+	  VIEW_SOURCE=$(PROJECT_DIR)/build/rlq_slice-n/results/asap7/rlq_slice-n/base/6_final.odb
 endif
 ifeq ($(SLICE_E_VIEWS),$(PROJECT_DIR)/build/rlq_slice-e)
-	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=e views
+	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=e final views \
+	  VIEW_SOURCE=$(PROJECT_DIR)/build/rlq_slice-e/results/asap7/rlq_slice-e/base/6_final.odb
 endif
+	@for pair in n:$(SLICE_N_VIEWS) e:$(SLICE_E_VIEWS); do \
+	  variant=$${pair%%:*}; views=$${pair#*:}; \
+	  for view in lef slow fast; do \
+	    file=$$views/rlq_slice_$$variant$$([ $$view = lef ] && echo .lef || echo _$$view.lib); \
+	    if [ ! -s $$views/6_final.odb ] || [ ! $$file -nt $$views/6_final.odb ]; then \
+	      echo "slice-views: $$file is not written from the final database in $$views"; exit 1; fi; \
+	  done; \
+	done
 
 floorplan: synth slice-views
 	@$(STAGE) floorplan $(BUILD)/2_floorplan.odb $(BUILD)/1_synth.v $(LIBRARIES) $(CONSTRAINTS) \

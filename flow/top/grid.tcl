@@ -46,24 +46,24 @@ set spine_offset [expr {fmod($strip_strap - $core_x, $spine_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $spine_width -spacing $spine_spacing -pitch $spine_pitch \
   -offset $spine_offset -extend_to_boundary
 
-# Add a pair over each end of the east spine's rows
+# Add a pair over the east end of the east spine's rows
 # Those rows run from the notch to the halo of the east slices, and the
-# slices' clock feeds gather at both ends. Without a pair there, a rail end
-# hangs up to 8 um off its last via stack.
-set row_start $die_width
+# slices' clock feeds gather at the east end. Without a pair there, a rail
+# end hangs up to 8 um off its last via stack. The west end needs none, since
+# the strap pitch puts a pair 3.7 um from it. A pair there stood over the
+# notch's inner corner, and its stacks took the M2 to M4 tracks under the
+# junction's densest cells (run T10).
 set row_end 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[microns [$box yMax]] <= $notch_y && [microns [$box xMax]] <= $east_west} {
-    set row_start [expr {min($row_start, [microns [$box xMin]])}]
     set row_end [expr {max($row_end, [microns [$box xMax]])}]
   }
 }
 set pair_width [expr {2 * $spine_width + $spine_spacing}]
-foreach center [list [expr {$row_start + 0.1 + $pair_width / 2}] [expr {$row_end - 0.1 - $pair_width / 2}]] {
-  add_pdn_stripe -grid core -layer M7 -width $spine_width -spacing $spine_spacing -pitch $spine_pitch \
-    -offset [expr {$center - $pair_width / 2 + $spine_width / 2 - $core_x}] -number_of_straps 1 -extend_to_boundary
-}
+set center [expr {$row_end - 0.1 - $pair_width / 2}]
+add_pdn_stripe -grid core -layer M7 -width $spine_width -spacing $spine_spacing -pitch $spine_pitch \
+  -offset [expr {$center - $pair_width / 2 + $spine_width / 2 - $core_x}] -number_of_straps 1 -extend_to_boundary
 
 # Build the M9 columns under the bumps
 # Each rail's M9 stands only on its own bump columns, seven straps a column

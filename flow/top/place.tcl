@@ -21,8 +21,18 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # Buffer the ports
 buffer_ports -inputs -outputs
 
-# Return the slice pin that a register drives, directly or through an inverter
-proc driven_slice_pin {register slice} {
+# Return the slice pin that a register drives, directly or through an
+# inverter, or else the slice pin that drives it
+proc facing_slice_pin {register slice} {
+  foreach input [$register getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [$driver getInst] eq $slice} {
+      return $driver
+    }
+  }
   foreach output [$register getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
       continue
@@ -157,9 +167,12 @@ proc place_in_band {targets rows side edge} {
 }
 
 # Place the spine registers and their lane select beside their slices
-# Each u_xbar_final_N register drives one return pin of its slice. Its lane
-# select, the logic that feeds this unit only, goes beside the register, so
-# that each lane bit crosses the spine once. Each register goes on the first
+# Each u_xbar_final_N register drives one return pin of its slice or takes
+# one drop pin, and the slice's reset register drives its rst_n pin. The
+# lane select, the logic that feeds this unit only, goes beside the register,
+# so that each lane bit crosses the spine once. Left to global placement, the
+# reset registers sat on their own up to 150 um from their slices, where the
+# tree reached them 200 ps late (run T10). Each register goes on the first
 # 5.4 um of rows clear of the slice's halo, on the free site nearest the pin
 # that it drives, and its select cells follow it. A region per slice made
 # global placement diverge (GPL-0304), because the region's free area came
@@ -196,10 +209,10 @@ for {set slice 0} {$slice < 8} {incr slice} {
   # The clock gate drives no slice pin and goes to the middle of the pins.
   set registers {}
   set along {}
-  foreach cell [get_cells u_xbar_final_$slice.*] {
+  foreach cell [get_cells [list u_xbar_final_$slice.* "u_reset_ctrl.slice_rst_n\[$slice\]*"]] {
     set register [sta::sta_to_db_inst $cell]
     lappend registers $register
-    set pin [driven_slice_pin $register $inst]
+    set pin [facing_slice_pin $register $inst]
     if {$pin ne ""} {
       set pin_box [$pin getBBox]
       dict set along $register [expr {$north ? ([$pin_box xMin] + [$pin_box xMax]) / 2 : ([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -318,10 +331,56 @@ lappend pinned {*}[place_in_band $north $below_rows below [$die yMax]]
 lappend pinned {*}[place_in_band $east $west_rows west $east_edge]
 puts [format "Port buffers: %d on the north edge, %d on the east edge" [llength $north] [llength $east]]
 
+# Thin out the cells at the notch's inner corner
+# The return lanes, the ingress entries and the crossbar converge on the
+# corner, and the router left most of its violations in a 2 x 3 um spot
+# there, among some 60 cells packed against the concave edge (runs T8 and
+# T10). Within 5 um of the corner T10 had 44% of the rows taken above it and
+# 22% beside it. Partial blockages hold both to 30% within 6 um.
+set corner_reach 6.0
+set corner_density 30
+set corner_x [ord::dbu_to_microns $notch_width]
+set corner_y [ord::dbu_to_microns $notch_height]
+create_blockage -region [list [expr {$corner_x - $corner_reach}] $corner_y \
+  [expr {$corner_x + $corner_reach}] [expr {$corner_y + $corner_reach}]] -max_density $corner_density
+create_blockage -region [list $corner_x [expr {$corner_y - $corner_reach}] \
+  [expr {$corner_x + $corner_reach}] $corner_y] -max_density $corner_density
+
+# Return the share of a window's row area taken by cells, in percent
+proc window_density {x0 y0 x1 y1} {
+  global block
+  set box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  set taken 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set width [expr {min([$cell xMax], [lindex $box 2]) - max([$cell xMin], [lindex $box 0])}]
+    set height [expr {min([$cell yMax], [lindex $box 3]) - max([$cell yMin], [lindex $box 1])}]
+    if {$width > 0 && $height > 0} {
+      set taken [expr {$taken + double($width) * $height}]
+    }
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    set width [expr {min([$area xMax], [lindex $box 2]) - max([$area xMin], [lindex $box 0])}]
+    set height [expr {min([$area yMax], [lindex $box 3]) - max([$area yMin], [lindex $box 1])}]
+    if {$width > 0 && $height > 0} {
+      set rows [expr {$rows + double($width) * $height}]
+    }
+  }
+  return [expr {$rows > 0 ? 100.0 * $taken / $rows : 0.0}]
+}
+
 # Place globally
 set start [clock seconds]
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 puts "Global placement: [expr {[clock seconds] - $start}] s"
+puts [format "Notch corner: %.0f%% of the rows above it and %.0f%% beside it taken after global placement" \
+  [window_density [expr {$corner_x - $corner_reach}] $corner_y [expr {$corner_x + $corner_reach}] [expr {$corner_y + $corner_reach}]] \
+  [window_density $corner_x [expr {$corner_y - $corner_reach}] [expr {$corner_x + $corner_reach}] $corner_y]]
 
 # Release the pinned cells to legalization
 foreach cell $pinned {

@@ -6,13 +6,13 @@ SIGNOFF_CORES ?= 8
 VARIANTS := n e
 
 .PHONY: help model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases \
-        check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps \
+        check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total \
         slice-n slice-e top $(foreach v,$(VARIANTS),slice-$(v)-synth slice-$(v)-floorplan slice-$(v)-place slice-$(v)-views slice-$(v)-check slice-$(v)-cts slice-$(v)-route slice-$(v)-gds) \
         top-synth top-floorplan top-pdn top-place top-cts top-route top-gds
 
 help:
 	@echo "targets: model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases"
-	@echo "         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps"
+	@echo "         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total"
 	@echo "         slice-{n,e}-{synth,floorplan,place,views,check,cts,route,gds} slice-{n,e}"
 	@echo "         top-{synth,floorplan,pdn,place,cts,route,gds} top"
 
@@ -149,14 +149,19 @@ ir-maps:
 	$${PYTHON_EXE:-python3} scripts/ir_maps.py build/signoff/rlq_slice-e
 	$${PYTHON_EXE:-python3} scripts/ir_maps.py build/signoff/rlq_top
 
+# top drop plus the worst slice's drop per rail, at 1.25 times the virus power
+check-ir-total:
+	scripts/ir_total.py build/signoff/rlq_top build/signoff/rlq_slice-n build/signoff/rlq_slice-e
+
 # each own check seen failing on its kept bad input
 cases:
+	tests/cases/ir_total/run.sh
 	tests/cases/flat_timing/run.sh
 	tests/cases/check_outline/run.sh
 	tests/cases/ir_maps/run.sh
 	tests/cases/power_ratio/run.sh
 
-FINAL_CHECKS = check-final-scan check-final-reset check-final-slvt check-power check-outline check-flat ir-maps
+FINAL_CHECKS = check-final-scan check-final-reset check-final-slvt check-power check-outline check-flat ir-maps check-ir-total
 
 # Rebuild every level to GDS, then run the full sign-off of each and the
 # project's own checks. The slices come first, since the top reads their

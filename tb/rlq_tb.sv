@@ -283,6 +283,8 @@ module rlq_tb;
   rlq_load virus_loads [SLICES][$];
   int virus_sent [SLICES][2];
   int virus_stalls = 0;
+  bit virus_issue = 1'b0;
+  int virus_zero_count [SLICES];
   longint last_single_cycle = 0;
   bit req_pending = 1'b0;
   bit [95:0] req_saved;
@@ -314,6 +316,10 @@ module rlq_tb;
   int request_gap_limit = 0;
   int last_request_of [SLICES];
   int issues_total = 0;
+  int window_issues [SLICES];
+  int window_line_issues [SLICES];
+  int window_idle [SLICES];
+  int window_wakes [SLICES];
 
   // register side state
   bit [31:0] scratch_value = '0;
@@ -415,15 +421,44 @@ module rlq_tb;
     // from load to load, so the mask toggles in the descriptors, the drain's
     // groups and the request and drain lanes.
     if (virus_fields) begin
-      warp = (count[0] ? 6'h2A : 6'h15) ^ {2'b00, count[4:1]};
-      dest = count[0] ? 8'hAA : 8'h55;
-      mask = count[0] ? 32'hAA55AA55 : 32'h55AA55AA;
-      addr = count[0] ? {33{2'b10}} : {33{2'b01}};
+      int index = virus_loads[s].size();
+      warp = (index[0] ? 6'h2A : 6'h15) ^ {2'b00, index[4:1]};
+      dest = index[0] ? 8'hAA : 8'h55;
+      mask = index[0] ? 32'hAA55AA55 : 32'h55AA55AA;
+      addr = index[0] ? {33{2'b10}} : {33{2'b01}};
     end
     load = new(s, warp, dest, mask, addr);
     load.hold = hold_new_loads[s];
     if (virus_fields) virus_loads[s].push_back(load);
     return load;
+  endfunction
+
+  // Make a virus load without lanes on warps 0 to 3 and 60 to 63, which only
+  // such loads use. Consecutive ones are complementary, and each goes to the
+  // warp of its half with the fewest such loads waiting for a wake, so that
+  // it rarely waits for a group.
+  function automatic rlq_load make_zero_load(int s);
+    int count = virus_zero_count[s]++;
+    bit [5:0] base = count[0] ? 6'h3F : 6'h00;
+    bit [5:0] warp = base ^ {4'h0, count[2:1]};
+    bit [5:0] other;
+    rlq_load load;
+    for (int k = 1; k < 4; k++) begin
+      other = base ^ {4'h0, 2'(count[2:1] + k)};
+      if (board.zero_pending[s][other].size() < board.zero_pending[s][warp].size()) warp = other;
+    end
+    load = new(s, warp, count[0] ? 8'hAA : 8'h55, '0, count[0] ? {33{2'b10}} : {33{2'b01}});
+    return load;
+  endfunction
+
+  // In the virus a four-line load goes once every request of the slice's earlier
+  // loads has reached the link, and a load without lanes in every other cycle.
+  // A four-line load holds the head of the issue buffer until its last request
+  // enters the request register, so it is sent when that register and the
+  // merge's buffer for the slice are empty, which lets it leave soonest.
+  function automatic rlq_load make_virus_load(int s);
+    if (board.requests_owed(s) == 0) return make_load(s);
+    return make_zero_load(s);
   endfunction
 
   // queue a directed load behind any that wait
@@ -469,7 +504,10 @@ module rlq_tb;
 
   // drive the SM issue and drain ports for the next edge
   function automatic void drive_sm(int s);
-    if (sm_current[s] == null) begin
+    // offer a virus load exactly when the slice will take it
+    if (virus_issue) begin
+      if (sm_current[s] == null && iss_ready[s] === 1'b1) sm_current[s] = make_virus_load(s);
+    end else if (sm_current[s] == null) begin
       if (sm_wait[s] > 0) begin
         sm_wait[s]--;
       end else if (sm_queue[s].size() > 0) begin
@@ -794,6 +832,15 @@ module rlq_tb;
                                      s, cycle, earliest, latest, BIST_CYCLES));
         end
       end
+      // count the issue port's use over the window
+      if (cycle >= measure_from && cycle < measure_to && iss_ready[s]) begin
+        if (!iss_valid[s] || sm_current[s] == null) window_idle[s]++;
+        else if (sm_current[s].lines.size() == 0) window_issues[s]++;
+        else begin
+          window_issues[s]++;
+          window_line_issues[s]++;
+        end
+      end
       if (iss_valid[s] && iss_ready[s] && sm_current[s] != null) begin
         board.issue(sm_current[s], cycle);
         while (sm_issued[s].size() > 0 && sm_issued[s][0].finished) void'(sm_issued[s].pop_front());
@@ -815,6 +862,7 @@ module rlq_tb;
       board.drain_sample(s, cycle, drn_valid[s], drn_ready[s], drn_data[s], drn_warp[s], drn_dest[s], drn_line[s],
                          drn_lanes[s], drn_last[s], wake_valid[s], wake_warp[s], wake_group[s]);
       if ((drn_valid[s] && drn_ready[s]) || wake_valid[s]) last_done_cycle[s] = cycle;
+      if (cycle >= measure_from && cycle < measure_to && wake_valid[s]) window_wakes[s]++;
     end
   endfunction
 
@@ -1077,7 +1125,13 @@ module rlq_tb;
     measured_returns = 0;
     measured_requests = 0;
     measured_short = 0;
-    for (int s = 0; s < SLICES; s++) last_request_of[s] = requests_total;
+    for (int s = 0; s < SLICES; s++) begin
+      last_request_of[s] = requests_total;
+      window_issues[s] = 0;
+      window_line_issues[s] = 0;
+      window_idle[s] = 0;
+      window_wakes[s] = 0;
+    end
     measure_from = cycle + 1;
     measure_to = measure_from + length;
     wait_cycles(length + 2);
@@ -1331,6 +1385,10 @@ module rlq_tb;
   task automatic test_virus();
     localparam int HELD = 56;
     real rate;
+    real loads_rate;
+    real lines_rate;
+    real lowest_loads = 1.0;
+    real lowest_lines = 1.0;
     int waited = 0;
     int planned = 0;
     int allocated = 0;
@@ -1340,14 +1398,19 @@ module rlq_tb;
 
     // Hold odd blocks 1 to 111 with one-line loads that are not returned until the end,
     // so that odd virus loads take blocks from 113 up and even ones from 0 up. The held
-    // loads also own group 0 of warps 32 to 47, so that odd virus loads take group 1.
+    // loads own group 0 of warps 32 to 47, so that odd virus loads take group 1, and
+    // both groups of warps 4 to 15 and 48 to 55. The loads in between, which are
+    // returned, use warps that no held load uses, since a held load never gives a group back.
     rlq_report::note($sformatf("virus: holding %0d odd blocks and group 0 of warps 32 to 47 on every slice", HELD));
     for (int s = 0; s < SLICES; s++) begin
       for (int k = 0; k < HELD; k++) begin
-        void'(push_load(s, 6'h08 + 6'(k % 24), 32'h000000FF, 1'b0));
+        if (k % 24 < 16) warp = 6'h10 + 6'(k % 24);
+        else if (k % 24 < 20) warp = 6'(k % 24 - 16);
+        else warp = 6'h3C + 6'(k % 24 - 20);
+        void'(push_load(s, warp, 32'h000000FF, 1'b0));
         if (k < 16) warp = 6'h20 + 6'(k);
-        else if (k < 48) warp = 6'h30 + 6'(k % 16);
-        else warp = 6'(k - 48);
+        else if (k < 40) warp = 6'h04 + 6'((k - 16) % 12);
+        else warp = 6'h30 + 6'((k - 40) % 8);
         void'(push_load(s, warp, 32'h000000FF, 1'b1));
       end
     end
@@ -1365,8 +1428,9 @@ module rlq_tb;
     end
 
     rlq_report::note("virus: both lanes every cycle over slices t and t + 4, complemented data, complementary loads");
+    rlq_report::note("virus: a four-line load once a slice owes no request, a load without lanes in every other cycle that it accepts");
     virus_fields = 1'b1;
-    all_slices(1'b1, MASK_ALL, HELD + 24, 100);
+    virus_issue = 1'b1;
     build_backlog(2 * HELD * SLICES + 400, RETURN_VIRUS, 3000);
     rlq_report::note("virus: backlog built");
     request_gap_limit = 2 * SLICES;
@@ -1378,7 +1442,21 @@ module rlq_tb;
     rlq_report::note($sformatf("virus: %0.3f returns and %0.3f requests per cycle, %0d lane picks found no owed return",
                                rate, real'(measured_requests) / 1000.0, virus_stalls));
 
+    // issue rate of each slice
+    for (int s = 0; s < SLICES; s++) begin
+      loads_rate = real'(window_issues[s]) / 1000.0;
+      lines_rate = real'(window_line_issues[s]) / 1000.0;
+      rlq_report::note($sformatf("virus: slice %0d took %0.3f loads per cycle, %0.3f with lines, and gave %0.3f wakes per cycle",
+                                 s, loads_rate, lines_rate, real'(window_wakes[s]) / 1000.0));
+      if (window_idle[s] != 0) rlq_report::fail($sformatf("virus: sm%0d_iss_ready high with no load offered in %0d cycles", s, window_idle[s]));
+      if (loads_rate < lowest_loads) lowest_loads = loads_rate;
+      if (lines_rate < lowest_lines) lowest_lines = lines_rate;
+    end
+    $display("FIGURE virus_loads_per_cycle %0.3f", lowest_loads);
+    $display("FIGURE virus_line_loads_per_cycle %0.3f", lowest_lines);
+
     // count the loads that took the planned group and block
+    virus_issue = 1'b0;
     virus_fields = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       foreach (virus_loads[s][k]) begin

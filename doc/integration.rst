@@ -1,0 +1,608 @@
+namibe-rlq integration notes
+============================
+
+namibe-rlq is delivered as one hard block, ``rlq_top``, whose L-shaped outline
+wraps the link layer block on two sides. The link layer block sits in the
+notch, the rectangle cut out of the lower left of the top's bounding box.
+Eight slices are placed inside the top as hard blocks of their own, four of
+``rlq_slice_n`` in the north arm and four of ``rlq_slice_e`` in the east arm.
+The top's own logic runs along both inner notch edges as a spine about 50 um
+wide, and the two spines meet at the junction on the notch's inner corner,
+which holds the ingress buffer, the crossbar pick, the last stage of the
+request merge and the register block.
+
+The ports and registers are specified in the interface specification, and the
+structure behind them in the design plan. A figure below either comes from a
+committed flow script or constraint file, or names the run that measured it
+(the run index lists every run). Figures that rest on the typical-only SRAM
+views are estimates.
+
+Outline and placement
+---------------------
+
+The die is the L itself, so rows, tracks and pins follow its edges, and the
+core is inset 0.54 um from every edge, the notch edges included. The top's
+floorplan (``flow/top/floorplan.tcl``) derives the outline from the slice
+abstracts. While the top is built, routing is blocked over the whole notch on
+M1 to M9. The final DEF and GDS are written without that blockage, so the
+notch is empty in the hand-off layout and you can place the link layer block
+against both notch edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Value
+     - Source
+   * - Bounding box
+     - 561.600 x 756.000 um
+     - outline of T8 to T10, in the committed bump sources
+   * - Notch, lower left
+     - 370.336 x 561.600 um
+     - outline of T8 to T10
+   * - Notch inner corner
+     - (370.336, 561.600) um
+     - outline of T8 to T10
+   * - Bounding box area
+     - 424,570 um2 against the goal of at most 430,000 um2
+     - T8 sign-off
+   * - Slice outline
+     - 134.991 um square
+     - B5, B6
+   * - Spine width
+     - 50 um
+     - floorplan script
+   * - Port strip on the outer edges
+     - 6 um
+     - floorplan script
+   * - Margin at the outer ends of the arms
+     - 3 um
+     - floorplan script
+   * - Channels between slices
+     - 4.1 um (north) and 5.4 um (east), at most 12 um
+     - T8 (``scripts/check_outline.sh``)
+
+Every slice is placed in R0. ``u_slice_0`` to ``u_slice_3`` sit side by side
+from west to east above the north spine, and ``u_slice_3`` stands above the
+east arm. ``u_slice_4`` to ``u_slice_7`` are stacked from south to north east
+of the east spine, with ``u_slice_7`` next to the junction. Each slice faces
+the spine with its return, request, BIST, reset, scan and clock pins and faces
+the outer edge with its SM pins. The channels between slices carry hard
+placement blockages and hold no cells.
+
+Note that the outline follows the slice abstracts. A slice rebuilt from its
+floorplan can come out a little larger or smaller, as B5 and B6 came out
+0.275 um smaller than the slices before them (run T8), and that moves the
+outline, the bumps and every pin below. The slices' metal ECO keeps their
+outline and pins (design review, row L9).
+
+Pins
+----
+
+Every pin is a 0.4 um stub of its layer that reaches inward from the edge.
+The pins that face the link layer block stand at a pitch of 0.192 um, and both
+of their rows end 10 um short of the notch's inner corner. Buses are placed
+in ascending bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 8 40
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``link_rtn_valid``, ``link_rtn_tag``, ``link_rtn_data``,
+       ``link_rtn_ready``, ``link_rtn_credit`` (303 pins)
+     - Horizontal inner notch edge, y = 561.600 um
+     - M5
+     - In this order from west to east. The row is about 58 um long and its
+       last pin is 10.2 um west of the corner.
+   * - ``link_req_valid``, ``link_req_ready``, ``link_req_data`` (98 pins)
+     - Vertical inner notch edge, x = 370.336 um
+     - M4
+     - In this order from the corner southward, the first pin 10.2 um south
+       of the corner.
+   * - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - Vertical inner notch edge
+     - M4
+     - Next in the row, ``clk`` about 29 um south of the corner.
+   * - ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``
+     - Vertical inner notch edge
+     - M4
+     - Next in the row.
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Vertical inner notch edge
+     - M4
+     - Last in the row, which ends about 72 um south of the corner.
+   * - ``sm0_*`` to ``sm3_*`` (406 pins a slice)
+     - North edge
+     - M5
+     - Each pin at the x of the slice pin that it drives or reads, inside
+       its slice's width.
+   * - ``sm4_*`` to ``sm7_*`` (406 pins a slice)
+     - East edge
+     - M4
+     - Each pin at the y of the slice pin that it drives or reads, inside
+       its slice's height.
+
+The SM pins follow the slice's own pin placement, which keeps them between
+the slice's corner banks, so their exact places come from the slice abstract
+of the build. Every data port has a buffer of the block's own on the free
+site nearest its pin, and the link return ports are registered right behind it
+(design plan, section Return pipeline).
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD and VSS. The sign-off's IR check reads the
+drop against 0.7 V (38.8 mV is 5.54% in run T8). Bumps sit on a 50 um lattice
+per rail over the whole L, with VSS offset by 25 um from VDD in both axes.
+Each bump is a 16 um pad on M9, and the sign-off uses the pads as the supply
+sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - Rail
+     - Bumps
+     - Pad centres (um)
+     - Source
+   * - VDD
+     - 88
+     - x = 28.5 + 50i, y = 23.0 + 50j
+     - ``signoff/rlq_top_bumps.toml``
+   * - VSS
+     - 88
+     - x = 53.5 + 50i, y = 48.0 + 50j
+     - ``signoff/rlq_top_bumps.toml``
+
+A site is used only where its pad lies wholly inside the L. The bump plan
+(``flow/top/bump_plan.tcl``) searches the lattice origin in 0.5 um steps.
+Among the origins whose rails differ by at most one bump, it keeps the one
+with the most bumps, and of those the one nearest a lattice centred on the
+bounding box. Each pad covers five M9 straps of its own rail and none of the
+other's, and the sign-off feeds each of them at four points under the pad. The bump file is
+generated by ``flow/top/bumps.tcl`` from the power grid.
+``make -f flow/top/Makefile bumps-check`` compares the committed file with the
+grid of the current build, and ``bumps-update`` rewrites it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - Horizontal
+     - Cell rails of 0.018 um at the 0.54 um row pitch. At the top they are
+       joined to M7 by via stacks with a 0.078 um cut pitch and at most six
+       columns.
+   * - M5, M6
+     - Vertical, horizontal
+     - Inside the slices only. M5 straps of 0.12 um at 5.4 um, and at
+       1.08 um over the regfile macros. M6 straps of 0.288 um at 5.4 um,
+       which are the slice's supply pins (``flow/slice/pdn.tcl``)
+   * - M7, spine
+     - Vertical
+     - Pairs of 0.544 um straps 0.5 um apart at a 10.8 um pitch, the first
+       pair in the strip east of the east slices, and one more pair over the
+       east end of the east spine's rows
+   * - M7, slices
+     - Vertical
+     - Straps in threes over each slice, 0.544 um wide, 0.1 um apart and at
+       10.8 um, one of them on the slice's centre line, landing on the
+       slice's M6 pins
+   * - M8
+     - Horizontal
+     - Straps of 1.68 um, VDD and VSS alternating, one either side of each
+       pair of slice supply pins, 5.4 um pitch per rail. The east slices set
+       their phase below the horizontal notch edge and the north slices
+       above it.
+   * - M9
+     - Vertical
+     - A column under each bump line of seven 2.0 um straps 1.04 um apart.
+       Each rail stands only on its own columns, 50 um apart.
+
+Signals are routed on M2 to M7 at the top (clocks on M4 to M7) and on M2 to M6
+in the slices. M8 and M9 carry power alone and cover the whole L.
+
+Static IR drop is judged at the power-virus workload's power. The
+specification's 3% per rail at 1.25 times that power is 2.4% at 1.0 times,
+shared between the levels as in the design plan (section Power grid and IR
+drop). The top's sign-off reported 599.4 mW at the virus workload (T8). The
+SRAM power in the IR check is the plan's estimate of 3.5 mW per
+``fakeram_256x64`` and 2.5 mW per ``fakeregfile_128x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 32 20
+
+   * - Share
+     - Limit at 1.0 x virus
+     - Measured
+     - Run
+   * - Slice, from its M6 pins to its cells and macros
+     - 0.6% per rail
+     - east 0.44%, north 0.49%
+     - B7, B8
+   * - Top, from the bumps to the slice pins and top cells
+     - 1.8% per rail
+     - VDD 0.93% and VSS 1.37% with the committed grid on T8's database.
+       T8 as routed, 5.54% and 5.76%
+     - G5, T8
+   * - Flat top with the slices in place
+     - 2.4% per rail
+     - not measured
+     - none
+
+``scripts/ir_total.py`` adds the top's drop and the worst slice's drop per
+rail and judges the sum at 1.25 times the virus power. It has not yet run on a
+top routed with the committed grid.
+
+Clocks
+------
+
+``clk`` enters at its pin on the vertical notch edge, about 29 um south of the
+inner corner. From that pin the top builds two structures
+(``flow/top/cts.tcl``):
+
+* A register tree of LVT buffers (BUFx4 to BUFx12f, with a BUFx12f root) for
+  the top's own flip-flops, in which every clock-gate branch is delayed at its
+  head to the latest branch's mean arrival at SS.
+* One feed to each slice's ``clk`` pin. A feed to a north slice runs north
+  along the vertical notch edge to 3 um below the slice and then along the
+  north spine, and a feed to an east slice runs east to 3 um west of the slice
+  and then along the east spine. It has a BUFx12f every 120 um and ends in a
+  BUFx12f (or a BUFx24 for a ``clk`` pin load over 100 fF) beside the pin.
+  The feeds share their route near the port, so the first buffer of each feed
+  stands 4 um further along it than the previous feed's, starting 6 um from
+  the port.
+
+Delay buffers ahead of each feed's last buffer set its arrival so that the
+slice's ``clk`` pin sees the clock one published insertion delay before the
+mean arrival at the top's registers, as nearly at both SS and FF as one
+buffer count allows. The slice's registers are then clocked together with the
+top's. A slice's published insertion delay is the mean of the minimum and
+maximum clock tree paths of ``clk`` in its Liberty view. The slice's ``clk`` pin sits at the middle of its spine edge,
+and the slice builds its own tree, with each SRAM clock pin hung on the
+register tree through a BUFx6f of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Run
+   * - Published insertion delay at SS, ``rlq_slice_n`` view of B5
+     - 239 ps
+     - T9
+   * - Published insertion delay at SS, ``rlq_slice_e`` view of B6
+     - 229 ps
+     - T9
+   * - Published insertion delay of the views of B3 and B4
+     - 227 ps (north) and 235 ps (east) at SS, 145 ps at FF
+     - T4
+   * - Mean clock arrival at the top's registers, after the ``clk`` pin
+     - 692 ps at SS
+     - T9, T10
+   * - Slice ``clk`` pins against their targets
+     - within 16 ps at SS and 14 ps at FF
+     - T9, T10
+
+The external delays of every port count from the mean clock arrival at the
+block's registers, not from the ``clk`` pin. You must therefore clock the link
+layer block's and the SMs' interface registers at that arrival, or take any
+difference out of their 380 ps and 470 ps budgets.
+
+``reg_clk`` enters two pins south of ``clk`` and drives a small tree of its
+own for the register port's ``reg_clk`` side. It runs at 10 ns in every mode
+and is asynchronous to ``clk``, so you need no phase relation between the
+two. The register port crosses into ``clk`` through synchronizers, with the
+held address and data buses bounded to one ``clk`` period.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 18 48
+
+   * - Reset
+     - Minimum length
+     - Synchronized to
+     - Effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``clk``, two stages
+     - The top's logic enters and leaves reset two to three ``clk`` edges
+       after ``rst_n`` changes, and the slices three to four, behind a
+       register for each slice in the spine.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - ``reg_clk``, two stages, and ``clk`` for the port's core side
+     - Clears the register port's handshake only.
+
+Both resets are active low and asynchronous at their pins, and the interface
+specification (section Clocks, resets and modes) gives what each clears
+alone. In ``func`` and ``mbist`` their paths from the pin to the first
+synchronizer stage are bounded to one ``clk`` period without clock latency,
+and hold is not checked there. With ``test_mode`` high both synchronizers are
+bypassed, so the resets follow the pins during scan test, and in ``shift``
+they are timed as inputs with the scan budget.
+
+``rst_n`` is also the link layer's reset for this port, so you drive both
+from the same signal. While ``rst_n`` is asserted the link layer must discard
+every request that it holds and every return that it still owes and clear its
+credit count, so that no return from before a reset arrives after it. The
+outputs may still carry transfers in the first three ``clk`` cycles after
+``rst_n`` falls, so the link layer and the SMs must treat every port of this
+block as idle while ``rst_n`` is low. The SMs must discard the loads that they
+issued to this block and issue them again after ``smN_iss_ready`` rises.
+
+Test access
+-----------
+
+Every flip-flop is a scan flip-flop, and each chain has its own ``scan_in``
+and ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 26
+
+   * - Chains
+     - Runs through
+     - Clock
+     - Length
+   * - ``8N`` to ``8N+7``
+     - slice N (``u_slice_N``)
+     - ``clk``
+     - balanced within 5%
+   * - 64 to 66
+     - the top's ``clk`` logic
+     - ``clk``
+     - 1,847 flip-flops each in T2, before the RTL freeze
+   * - 67
+     - the top's ``reg_clk`` logic
+     - ``reg_clk``
+     - 85 flip-flops in T2
+
+To shift, you hold ``scan_en`` and ``test_mode`` high and run both clocks at
+10 ns (100 MHz). Every chain shifts on the rising edge of its clock. A chain
+inverts at each flip-flop whose scan cell has only an inverted output, so
+your patterns must follow each chain's polarity, which the scan insertion
+report of each level lists (``scan_chains.rpt`` in the level's build folder).
+Since T9 each of the top's four scan outputs has a buffer at its pin. The scan
+shift through every chain passed on the final netlists of T8, B5 and B6
+(``scripts/check_scan.sh``). In ``func`` and ``mbist``, ``scan_en`` and
+``test_mode`` must be held low.
+
+Memory BIST covers all 80 macros and runs from the register port, in the
+``mbist`` mode (``clk`` at 943 ps, ``scan_en`` and ``test_mode`` low). Each
+slice has its own March C- controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - Address
+     - Register
+     - Type
+     - Use
+   * - 0x0010
+     - ``BIST_START``
+     - WO
+     - Bit N starts BIST in slice N. A start for a busy slice is ignored.
+   * - 0x0014
+     - ``BIST_STATUS``
+     - RO
+     - Bits 7:0 busy, 15:8 done and 23:16 fail, one bit per slice.
+   * - 0x0020 + 4N
+     - ``BIST_FAIL_N``
+     - RO
+     - Bits 7:0 are the buffer macros, bit 2b + w for bank b and word w.
+       Bits 9:8 are the descriptor macros.
+
+To run BIST you write ``BIST_START`` with a bit for each slice to test. A
+slice stops taking loads at once, lets every load that it has taken complete
+and drain, and then tests its ten macros with a solid and a checkerboard
+background, 5,124 ``clk`` cycles from the start of the test. You then poll
+``BIST_STATUS`` until the slice's done bit is set and read its fail bit, and
+``BIST_FAIL_N`` names the failing macros. Register accesses are served during
+BIST, returns that arrive for a testing slice are dropped, and ``rst_n`` ends
+BIST at once and clears the fail bits. The buffer and descriptor contents are
+lost. The gate-level bench, memory BIST on every macro included, passed in the
+sign-off of T8 and B7.
+
+Timing views and port budgets
+-----------------------------
+
+The block is timed in three modes, ``func``, ``shift`` and ``mbist``, with
+the constraints in ``flow/constraints/rlq_top_func.sdc``,
+``rlq_top_shift.sdc`` and ``rlq_top_mbist.sdc``. Setup is judged at SS
+(0.63 V, 100 C) and hold at SS and FF, with 5% derates on cells and nets, 10%
+on the SRAM macros, 28 ps of setup and 8 ps of hold uncertainty. Inputs are
+driven by a BUFx4_ASAP7_75t_L and outputs carry 4 fF. Every external delay
+counts from the block's mean register clock arrival, and every minimum delay
+is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 14 16 24
+
+   * - Ports
+     - Clock
+     - Modes
+     - External delay
+     - Left inside the block
+   * - ``link_rtn_valid``, ``link_rtn_data``, ``link_rtn_tag``,
+       ``link_req_ready`` in, ``link_rtn_ready``, ``link_rtn_credit``,
+       ``link_req_valid``, ``link_req_data`` out
+     - ``clk``
+     - every mode
+     - 380 ps
+     - 535 ps, registers at the pins
+   * - ``smN_iss_*`` and ``smN_drn_ready`` in, ``smN_iss_ready``,
+       ``smN_drn_*`` and ``smN_wake_*`` out
+     - ``clk``
+     - every mode
+     - 470 ps
+     - 445 ps, slice and top together
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - every mode
+     - 4 ns
+     - 5.97 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, and ``reg_clk`` for chain 67
+     - ``func``, ``mbist``
+     - 200 ps
+     - 715 ps
+   * - ``scan_in``, ``scan_out``, ``rst_n``, ``reg_rst_n``
+     - ``clk``, and ``reg_clk`` for chain 67 and ``reg_rst_n``
+     - ``shift``
+     - 2.5 ns
+     - 7.5 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - ``clk``, ``reg_clk``
+     - ``func``, ``mbist``
+     - 0
+     - 943 ps to the first synchronizer stage, no hold check
+   * - ``scan_en``, ``test_mode``
+     - none
+     - every mode
+     - constant
+     - not timed
+
+The slice port budgets are internal to the block (design plan, section Slice
+port budgets), and flat timing across both levels checks them
+(``scripts/flat_timing.sh``, which links the top and slice netlists with their
+parasitics).
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the final databases into
+``build/``. None of them is committed, so you get them by building the
+targets below from a checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 26 40
+
+   * - Level
+     - Command
+     - Written to
+     - Files
+   * - ``rlq_slice_n``
+     - ``make slice-n-gds``
+     - ``build/rlq_slice-n/handoff/``
+     - GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF
+       and the slice constraints of every mode
+   * - ``rlq_slice_e``
+     - ``make slice-e-gds``
+     - ``build/rlq_slice-e/handoff/``
+     - As for ``rlq_slice_n``
+   * - ``rlq_top``
+     - ``make top-gds``
+     - ``build/rlq_top/``
+     - ``6_final.gds`` with the cell and slice layouts merged in,
+       ``6_final.def``, ``6_final.v`` and ``6_final.spef``. The constraints
+       are the committed ``flow/constraints/rlq_top_*.sdc``.
+
+No target writes an abstract LEF or a Liberty model of ``rlq_top``, so at the
+chip level you time the block flat, from its netlist and SPEF with the slice
+netlists and SPEF or the slice Liberty views. If a slice's GDS is missing when
+the top is streamed, the top's GDS holds that slice as an empty cell and the
+stream prints a warning. The top builds on slice views written from final
+slice databases only (``flow/top/Makefile``, target ``slice-views``).
+
+What is not signed off
+----------------------
+
+The east slice is signed off. Its full sign-off run (B7, a metal ECO on the
+routed slice of B6) ends in ``SIGNOFF PASS`` with 27 checks passed. The north
+slice and the top are not signed off, and the flat checks across the levels
+fail or have not run. The newest top with the committed grid (T10) was
+stopped in detailed route, so the top's figures below are those of T8, built
+on the slice views of B5 and B6 with the grid before the committed one. Every
+miss stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 50 20
+
+   * - Level
+     - Check
+     - Figure
+     - Run
+   * - ``rlq_slice_n``
+     - slack
+     - Setup -28.9 ps at SS (41 endpoints), hold -10.8 ps at FF (43
+       endpoints)
+     - B8
+   * - ``rlq_slice_n``
+     - routing
+     - One router marker on M4 between VDD and a signal at (39.320, 80.205)
+       um
+     - B8
+   * - ``rlq_top``
+     - slack
+     - Setup -137.1 ps at SS, output setup -24.8 ps at ``sm4_drn_data[44]``,
+       hold -79.3 ps at SS and -70.3 ps at FF, shift hold -632.0 ps
+     - T8
+   * - ``rlq_top``
+     - electrical
+     - Slew over 0.32 ns on 444 pins at SS (worst 0.436 ns), three scan
+       outputs without a buffer
+     - T8
+   * - ``rlq_top``
+     - clocks
+     - Port skew 66.2 ps against 47.2 ps at SS, clock pin slew 113.5 ps
+       against 60 ps at TT on 2 pins
+     - T8
+   * - ``rlq_top``
+     - ir
+     - VSS 5.76% and VDD 5.54% against 1.8% as routed. The committed grid
+       gives 0.93% and 1.37% on T8's database, and no top routed with it has
+       been measured.
+     - T8, G5
+   * - ``rlq_top``
+     - drc, lvs, routing
+     - 361 routing violations left after ten router iterations, 254 of them
+       at the notch's inner corner, DRC markers on 867 of 4,332 windows, 9
+       shorts. T10 had 627 violations after six iterations, 371 of them at
+       the corner.
+     - T8, T10
+   * - ``rlq_top``
+     - macros
+     - The slice abstracts that T8 used differ from those of the final
+       slices, and the north abstract of B8 differs from that of B5, which
+       T10 used.
+     - T8, B8
+   * - both levels
+     - flat timing
+     - Setup -141.1 ps at SS, hold -84.3 ps at SS and -73.7 ps at FF, shift
+       hold -632.0 ps at SS
+     - T8 with B5, B6
+   * - both levels
+     - power ratio
+     - 1.174 (north) and 1.241 (east) against at least 1.3
+     - W3, B6
+   * - both levels
+     - IR drop on the flat top
+     - not measured
+     - none
+
+The committed top flow has changed since T10. It builds only on views of
+the final slice databases, places each slice's reset and drop registers
+beside the slice, leaves out the M7 pair over the notch's inner corner and
+holds the corner to 30% placement density. No top has been run with these
+changes yet (the next run, T11), so their figures are pending. The hot-spot
+note gives each change made for a hot spot and its effect.

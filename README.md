@@ -12,8 +12,11 @@ a shared L-shaped top (`rlq_top`), in ASAP7 at 943 ps (1.06 GHz).
 
 The specification is in `doc/`: the interface (ports, registers, resets and
 the outcome wherever requests meet), the plan (units, pipeline, floorplan,
-clocking, power grid and the derivation of the sizes and margins) and the
-review table. Runs and their records are in `runs/`.
+clocking, power grid and the derivation of the sizes and margins), the
+review table, the integration notes (outline, pins, bumps, clocks, resets,
+test access, port budgets, hand-off views and what is open) and the hot-spot
+note (the straps, vias and buffer moves made for IR, routing and timing hot
+spots). Runs and their records are in `runs/`.
 
 ## Status
 

@@ -109,7 +109,7 @@ proc pin_pair {inst} {
 # pin pair, so that a slice pin is 0.3 um of M7 away from its rail's M8. The
 # straps stand at the rule deck's wide-metal spacing plus 20 nm. Below the
 # notch the east slices set the phase, above it the north slices, and the two
-# patterns keep 2 um apart at the notch's lower edge, since pdngen drops a
+# patterns keep 2 um apart at the height of the notch's top edge, since pdngen drops a
 # strap that comes within its own width of another pattern's.
 set mesh_width 1.68
 set mesh_pitch 5.4

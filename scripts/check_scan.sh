@@ -6,9 +6,13 @@ cd "$(dirname "$0")/.."
 usage() {
   echo "usage: scripts/check_scan.sh [--work DIR] [--seed N] DESIGN REPORT"
   echo "  DESIGN is a placed database (.odb, read from a copy) or its gate netlist (.v), REPORT its scan"
-  echo "  chain report. Traces every chain of the report through the netlist, then shifts a random"
-  echo "  pattern through all of them at once in Icarus with scan_en high and checks that each scan_out"
-  echo "  stays unknown until its chain is full and then repeats scan_in with the chain's polarity."
+  echo "  chain report. Traces every chain of the report and every flip-flop's clock through the"
+  echo "  netlist, then shifts a random pattern through all chains at once in Icarus with scan_en high"
+  echo "  and checks that each scan_out stays unknown until its chain is full and then repeats scan_in"
+  echo "  with the chain's polarity. Where chains are on several clocks, each clock then shifts alone"
+  echo "  and the chains of the others must hold. Last, one capture edge with scan_en low, after which"
+  echo "  the shifted-out state must equal each flip-flop's D pin from before the edge, or its old"
+  echo "  state where its clock was gated. Other inputs stay at fixed random values throughout."
   echo "  Works on rlq_slice_n, rlq_slice_e and rlq_top (its own chains, the slices as empty blocks)."
   exit 2
 }
@@ -98,7 +102,8 @@ echo "scan: module $module, $width scan ports, $(wc -l < "$work/cells.txt") cell
 # trace the chains and list them for the simulation
 # A chain that differs from the report is still shifted, to show how it fails.
 traced=yes
-python3 tests/scan/scan_chains.py "$report" "$work/netlist.v" "$work/chains.txt" || traced=no
+python3 tests/scan/scan_chains.py "$report" "$work/netlist.v" "$work/chains.txt" "$work/capture.svh" || traced=no
+[ -s "$work/capture.svh" ] || fail "no capture tasks from the chain trace"
 [ -s "$work/chains.txt" ] || fail "no chains from $report"
 elapsed "chain trace"
 
@@ -125,12 +130,14 @@ open(sys.argv[2], "w").write(header.group(0) + "\nendmodule\n")
 EOF
   sources+=("$work/$block.sv")
 done
+python3 tests/scan/port_declarations.py "$work/netlist.v" "$module" "$work/ports.svh" "$seed" | sed 's/^ports:/scan:/' \
+  || fail "ports of $module not declared"
 defines=(-DDUT="$module" -DSCAN_WIDTH="$width")
 [ "$module" != rlq_top ] || defines+=(-DTOP)
 
 # compile
 status=0
-iverilog -g2012 -o "$work/scan.vvp" -s rlq_scan_tb "${defines[@]}" "${sources[@]}" "$work/netlist.v" \
+iverilog -g2012 -o "$work/scan.vvp" -s rlq_scan_tb -I"$work" "${defines[@]}" "${sources[@]}" "$work/netlist.v" \
   tests/scan/rlq_scan_tb.sv > "$work/compile.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ] || [ -s "$work/compile.log" ]; then
   sort "$work/compile.log" | uniq -c | head -20 | sed 's/^/scan:   /'
@@ -138,7 +145,7 @@ if [ "$status" -ne 0 ] || [ -s "$work/compile.log" ]; then
 fi
 elapsed "compile"
 
-# shift
+# shift and capture
 status=0
 timeout 3600 vvp -n "$work/scan.vvp" +chains="$work/chains.txt" +seed="$seed" > "$work/sim.log" 2>&1 || status=$?
 grep "^scan:" "$work/sim.log" || true
@@ -146,7 +153,7 @@ grep "^scan:" "$work/sim.log" || true
 result=$(grep -E "^SCAN (PASS|FAIL)" "$work/sim.log" | tail -1)
 [ -n "$result" ] || { tail -5 "$work/sim.log"; fail "no result from the simulation"; }
 echo "scan: $result"
-elapsed "shift simulation"
+elapsed "shift and capture simulation"
 [ "$traced" = yes ] || fail "chains of the netlist differ from $report"
-[[ $result == "SCAN PASS"* ]] || fail "shift"
+[[ $result == "SCAN PASS"* ]] || fail "shift or capture"
 echo "scan: PASS"

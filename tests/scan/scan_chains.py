@@ -4,12 +4,16 @@ import sys
 
 USAGE = """Compare the scan chains of a gate netlist with the scan chain report.
 
-Usage: scan_chains.py REPORT NETLIST CHAINS.txt
+Usage: scan_chains.py REPORT NETLIST CHAINS.txt [CAPTURE.svh]
 
 Traces every chain from scan_in[i] to scan_out[i] through buffers and
 inverters, checks that it visits the report's flip-flops in the report's order
-with the report's polarity, and writes one line a chain (index, length, 1 when
-scan_out is inverted) for the shift simulation.
+with the report's polarity, and traces each flip-flop's clock pin through
+buffers and clock gates to an input port, which must be one port for the
+whole chain. Writes one line a chain (index, length, 1 when scan_out is
+inverted, clock port) for the shift simulation. CAPTURE.svh gets the tasks
+with which the simulation samples every flip-flop's pins around a capture
+edge, and the polarity from each flip-flop to its scan_out.
 """
 
 SUMMARY = re.compile(r"^# chain (\d+): (\d+) flip-flops, scan_out(?:\[\d+\])? is (.*)$")
@@ -25,6 +29,13 @@ class ChainError(Exception):
 
 def net_name(text):
     return text.strip().lstrip("\\")
+
+
+# name of an instance as a hierarchical reference
+def reference(name):
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+        return name
+    return f"\\{name} "
 
 
 # read the report: flip-flops by chain and position, and each chain's polarity
@@ -72,9 +83,11 @@ OUTPUTS = {"Y", "QN", "Q", "L", "H", "GCLK", "CON", "SN"}
 def read_netlist(path):
     flops = {}
     drivers = {}
+    gates = {}
     sources = {}
     text = open(path).read()
     body = text[text.index(");") + 2:]
+    inputs = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s*)?([A-Za-z_]\w*)\s*;", body, re.M))
     for statement in body.split(";"):
         assign = ASSIGN.match(statement)
         if assign:
@@ -95,9 +108,11 @@ def read_netlist(path):
             drivers[pins["Y"]] = (pins["A"], 0)
         elif cell.startswith("INV") and "A" in pins and "Y" in pins:
             drivers[pins["Y"]] = (pins["A"], 1)
+        elif cell.startswith("ICG") and "CLK" in pins and "GCLK" in pins:
+            gates[pins["GCLK"]] = (pins["CLK"], 0)
     if not flops:
         raise ChainError(f"{path}: no scan flip-flops")
-    return flops, drivers, sources
+    return flops, drivers, gates, sources, inputs
 
 
 # follow a net back through buffers and inverters
@@ -113,22 +128,52 @@ def source_of(net, drivers):
     return net, inversions
 
 
+# Sampling tasks for the capture cycle. Without a clean trace they stay
+# empty, and the simulation skips the capture.
+def write_capture(path, chains, tails, traced):
+    lines = [f"localparam bit CAPTURE_TRACED = 1'b{int(traced)};", "", "task automatic sample_before();"]
+    for chain in sorted(chains) if traced else []:
+        for position, name in enumerate(chains[chain]):
+            pin = f"dut.{reference(name)}"
+            lines.append(f"  data[{chain}][{position}] = {pin}.D;")
+            lines.append(f"  state[{chain}][{position}] = {pin}.QN;")
+            lines.append(f"  clock_before[{chain}][{position}] = {pin}.CLK;")
+    lines += ["endtask", "", "task automatic sample_edge();"]
+    for chain in sorted(chains) if traced else []:
+        for position, name in enumerate(chains[chain]):
+            lines.append(f"  clock_edge[{chain}][{position}] = dut.{reference(name)}.CLK;")
+    lines += ["endtask", "", "task automatic load_tails();"]
+    for chain in sorted(chains) if traced else []:
+        for position, parity in enumerate(tails[chain]):
+            if parity:
+                lines.append(f"  tail[{chain}][{position}] = 1'b1;")
+    lines += ["endtask", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(USAGE)
-    report, netlist, output = sys.argv[1:]
+    report, netlist, output = sys.argv[1:4]
+    capture = sys.argv[4] if len(sys.argv) == 5 else None
     try:
         chains, polarity = read_report(report)
-        flops, drivers, sources = read_netlist(netlist)
+        flops, drivers, gates, sources, inputs = read_netlist(netlist)
     except (ChainError, OSError, ValueError) as error:
         sys.exit(f"scan: {error}")
+    clock_drivers = {**drivers, **gates}
 
     # walk each chain in report order
     errors = []
     listed = set()
+    clocks = {}
+    tails = {}
     for chain in sorted(chains):
         previous = f"scan_in[{chain}]"
         inversions = 0
+        steps = []
+        roots = set()
         for position, name in enumerate(chains[chain]):
             if name not in flops:
                 errors.append(f"chain {chain} position {position}: {name} is not a scan flip-flop of the netlist")
@@ -139,8 +184,28 @@ def main():
                 errors.append(f"chain {chain} position {position}: {name} shifts from {source}, not from {previous}")
                 break
             inversions += inverted + 1
+            steps.append(inverted + 1)
             previous = flops[name].get("QN", "")
+
+            # The clock must come from a port without inversion, through
+            # buffers and clock gates only.
+            try:
+                root, clock_inversions = source_of(flops[name].get("CLK", ""), clock_drivers)
+            except ChainError as error:
+                errors.append(f"chain {chain} position {position}: {name} clock: {error}")
+                break
+            if root not in inputs:
+                errors.append(f"chain {chain} position {position}: {name} is clocked from {root}, not from a port")
+                break
+            if clock_inversions % 2:
+                errors.append(f"chain {chain} position {position}: {name} is clocked from the inverse of {root}")
+                break
+            roots.add(root)
         else:
+            if len(roots) != 1:
+                errors.append(f"chain {chain}: flip-flops on {len(roots)} clocks: {' '.join(sorted(roots))}")
+                continue
+            clocks[chain] = roots.pop()
             # A port and a net of the same name are one signal in Verilog.
             port = f"scan_out[{chain}]"
             if len(sources.get(port, [])) > 1:
@@ -155,8 +220,17 @@ def main():
                 errors.append(f"chain {chain}: {inversions} inversions, the report says "
                               f"{'inverted' if polarity[chain] else 'true'}")
                 continue
+
+            # polarity from each flip-flop's output to scan_out
+            tail = inverted
+            parities = []
+            for step in reversed(steps):
+                parities.append(tail % 2)
+                tail += step
+            tails[chain] = parities[::-1]
             print(f"scan: chain {chain}: {len(chains[chain])} flip-flops in report order, "
-                  f"{inversions} inversions, scan_out {'inverted' if polarity[chain] else 'true'}")
+                  f"{inversions} inversions, scan_out {'inverted' if polarity[chain] else 'true'}, "
+                  f"clock {clocks[chain]}")
 
     # every scan flip-flop on a chain
     unlisted = sorted(set(flops) - listed)
@@ -167,7 +241,9 @@ def main():
         print(f"scan: {error}")
     with open(output, "w") as handle:
         for chain in sorted(chains):
-            handle.write(f"{chain} {len(chains[chain])} {polarity[chain]}\n")
+            handle.write(f"{chain} {len(chains[chain])} {polarity[chain]} {clocks.get(chain, 'clk')}\n")
+    if capture:
+        write_capture(capture, chains, tails, not errors)
     if errors:
         sys.exit(f"scan: {len(errors)} chains differ from {report}")
 

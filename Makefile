@@ -7,6 +7,7 @@ VARIANTS := n e
 
 .PHONY: help model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases \
         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total \
+        check-final-bist \
         slice-n slice-e top $(foreach v,$(VARIANTS),slice-$(v)-synth slice-$(v)-floorplan slice-$(v)-place slice-$(v)-views slice-$(v)-check slice-$(v)-cts slice-$(v)-route slice-$(v)-gds) \
         top-synth top-floorplan top-pdn top-place top-cts top-route top-gds
 
@@ -15,6 +16,7 @@ help:
 	@echo "         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total"
 	@echo "         slice-{n,e}-{synth,floorplan,place,views,check,cts,route,gds} slice-{n,e}"
 	@echo "         top-{synth,floorplan,pdn,place,cts,route,gds} top"
+	@echo "         check-final-bist"
 
 # protocol models (outside CI)
 model:
@@ -138,6 +140,11 @@ check-final-scan:
 	scripts/check_scan.sh --work build/scan/final-e build/rlq_slice-e/6_final.odb build/rlq_slice-e/scan_chains.rpt
 	scripts/check_scan.sh --work build/scan/final-top build/rlq_top/6_final.odb build/rlq_top/scan_chains.rpt
 
+# memory BIST of all 80 macros with the nine final netlists in place
+check-final-bist:
+	scripts/check_bist.sh --work build/bist/final build/rlq_top/6_final.odb build/rlq_slice-n/6_final.odb \
+	  build/rlq_slice-e/6_final.odb
+
 check-final-reset:
 	scripts/check_reset.sh --netlist build/rlq_slice-n/6_final.odb --work build/reset/final-n
 
@@ -161,7 +168,7 @@ cases:
 	tests/cases/ir_maps/run.sh
 	tests/cases/power_ratio/run.sh
 
-FINAL_CHECKS = check-final-scan check-final-reset check-final-slvt check-power check-outline check-flat ir-maps check-ir-total
+FINAL_CHECKS = check-final-scan check-final-bist check-final-reset check-final-slvt check-power check-outline check-flat ir-maps check-ir-total
 
 # Rebuild every level to GDS, then run the full sign-off of each and the
 # project's own checks. The slices come first, since the top reads their

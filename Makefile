@@ -7,7 +7,7 @@ VARIANTS := n e
 
 .PHONY: help model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases \
         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total \
-        check-final-bist \
+        check-final-bist handoff handoff-n handoff-e handoff-top \
         slice-n slice-e top $(foreach v,$(VARIANTS),slice-$(v)-synth slice-$(v)-floorplan slice-$(v)-place slice-$(v)-views slice-$(v)-check slice-$(v)-cts slice-$(v)-route slice-$(v)-gds) \
         top-synth top-floorplan top-pdn top-place top-cts top-route top-gds
 
@@ -16,7 +16,7 @@ help:
 	@echo "         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total"
 	@echo "         slice-{n,e}-{synth,floorplan,place,views,check,cts,route,gds} slice-{n,e}"
 	@echo "         top-{synth,floorplan,pdn,place,cts,route,gds} top"
-	@echo "         check-final-bist"
+	@echo "         check-final-bist handoff handoff-{n,e,top}"
 
 # protocol models (outside CI)
 model:
@@ -159,6 +159,15 @@ ir-maps:
 # top drop plus the worst slice's drop per rail, at 1.25 times the virus power
 check-ir-total:
 	scripts/ir_total.py build/signoff/rlq_top build/signoff/rlq_slice-n build/signoff/rlq_slice-e
+
+# hand-off views of every level from its final database, under build/handoff
+handoff: handoff-n handoff-e handoff-top
+
+handoff-n handoff-e: handoff-%:
+	$(MAKE) -f flow/slice/Makefile VARIANT=$* handoff-only
+
+handoff-top: handoff-n handoff-e
+	$(MAKE) -f flow/top/Makefile handoff-only
 
 # each own check seen failing on its kept bad input
 cases:

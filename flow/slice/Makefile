@@ -93,7 +93,7 @@ BACKEND = $(ROOT)/flow/slice/load.tcl $(ROOT)/flow/slice/repair.sdc $(COMMON_SET
 BACKEND_RUN = env SLICE_STAGE_INPUT=$(1) $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/$(2).mk run \
   RUN_SCRIPT=$(ROOT)/flow/slice/$(3).tcl RUN_LOG_NAME_STEM=$(4)
 
-.PHONY: cts route eco final gds handoff
+.PHONY: cts route eco final gds handoff handoff-only
 
 # Build the clock tree and repair setup and hold on it.
 cts: place
@@ -178,14 +178,55 @@ views:
 	    $(ORFS) run CORNER=$$corner RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_$$view; \
 	done
 
-# Gather the hand-off set of the routed slice: GDS, LEF, Liberty by corner,
-# netlist, parasitics and the constraints of every mode.
-HANDOFF = $(WORK)/handoff
-handoff: gds views
-	@mkdir -p $(HANDOFF)
-	@cp $(RESULTS)/6_final.gds $(HANDOFF)/rlq_slice_$(VARIANT).gds
-	@cp $(VIEW_STEM).lef $(VIEW_STEM)_slow.lib $(VIEW_STEM)_typical.lib $(VIEW_STEM)_fast.lib $(HANDOFF)/
-	@cp $(RESULTS)/6_final.v $(HANDOFF)/rlq_slice_$(VARIANT).v
-	@cp $(RESULTS)/6_final.spef $(HANDOFF)/rlq_slice_$(VARIANT).spef
-	@cp $(CONSTRAINTS) $(HANDOFF)/
-	@ls -l $(HANDOFF)
+# Build the slice to GDS and its views, then write its hand-off set.
+handoff: gds views handoff-only
+
+# Write the hand-off set of the final slice under build/handoff: GDS, the
+# abstract LEF, Liberty at each corner, the netlist without and with its
+# physical-only cells, the parasitics and the constraints of every mode.
+# It reads the final database and its files where they stand and writes
+# nothing beside them, each view in an OpenROAD session of its own.
+HANDOFF_DIR ?= $(ROOT)/build/handoff/$(LEVEL)
+HANDOFF_STEM = $(HANDOFF_DIR)/rlq_slice_$(VARIANT)
+HANDOFF_SOURCE = $(RESULTS)/6_final.odb
+HANDOFF_SPEF = $(RESULTS)/6_final.spef
+HANDOFF_STAGE = $(ROOT)/flow/common/stage.sh $(HANDOFF_DIR)/stamps
+HANDOFF_ORFS = $(ORFS) WORK_HOME=$(HANDOFF_DIR)/orfs
+HANDOFF_SCRIPT = $(ROOT)/flow/slice/handoff.tcl
+HANDOFF_MODES = func shift mbist
+
+handoff-only:
+	@for file in $(HANDOFF_SOURCE) $(RESULTS)/6_final.gds $(HANDOFF_SPEF); do \
+	  if [ ! -s $$file ]; then echo "handoff: no $$file, build the final slice first"; exit 1; fi; \
+	done
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff: rlq_slice_$(VARIANT) from $(HANDOFF_SOURCE)"
+	@$(HANDOFF_STAGE) gds $(HANDOFF_STEM).gds $(RESULTS)/6_final.gds -- cp $(RESULTS)/6_final.gds $(HANDOFF_STEM).gds
+	@$(HANDOFF_STAGE) spef $(HANDOFF_STEM).spef $(HANDOFF_SPEF) -- cp $(HANDOFF_SPEF) $(HANDOFF_STEM).spef
+	@$(HANDOFF_STAGE) lef $(HANDOFF_STEM).lef $(HANDOFF_SOURCE) $(VIEW_SCRIPT) -- \
+	  $(ROOT)/flow/slice/view.sh $(HANDOFF_STEM).lef \
+	  env SLICE_VIEW=lef SLICE_VIEW_SOURCE=$(HANDOFF_SOURCE) SLICE_VIEW_OUTPUT=$(HANDOFF_STEM).lef \
+	  $(HANDOFF_ORFS) run RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=handoff_lef
+	@set -e; for pair in $(VIEW_CORNERS); do \
+	  view=$${pair%:*}; corner=$${pair#*:}; \
+	  $(HANDOFF_STAGE) $$view $(HANDOFF_STEM)_$$view.lib $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(VIEW_SCRIPT) $(VIEW_SDC) \
+	    $(COMMON_SETTINGS) -- \
+	    $(ROOT)/flow/slice/view.sh $(HANDOFF_STEM)_$$view.lib \
+	    env SLICE_VIEW=$$view SLICE_VIEW_SOURCE=$(HANDOFF_SOURCE) SLICE_VIEW_OUTPUT=$(HANDOFF_STEM)_$$view.lib SLICE_VIEW_SDC=$(VIEW_SDC) \
+	    $(HANDOFF_ORFS) run CORNER=$$corner RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$view; \
+	done
+	@$(HANDOFF_STAGE) netlist $(HANDOFF_STEM)_physical.v $(HANDOFF_SOURCE) $(HANDOFF_SCRIPT) -- \
+	  $(ROOT)/flow/slice/view.sh $(HANDOFF_STEM)_physical.v \
+	  env SLICE_VIEW=netlist SLICE_VIEW_SOURCE=$(HANDOFF_SOURCE) SLICE_HANDOFF_STEM=$(HANDOFF_STEM) \
+	  $(HANDOFF_ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_netlist
+	@test -s $(HANDOFF_STEM).v || { echo "handoff: $(HANDOFF_STEM).v was not written"; exit 1; }
+	@set -e; for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_STAGE) sdc-$$mode $(HANDOFF_STEM)_$$mode.sdc $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_SCRIPT) \
+	    $(FINAL_SETTINGS) $(CONSTRAINTS) -- \
+	    $(ROOT)/flow/slice/view.sh $(HANDOFF_STEM)_$$mode.sdc \
+	    env SLICE_VIEW=$$mode SLICE_VIEW_SOURCE=$(HANDOFF_SOURCE) SLICE_VIEW_SPEF=$(HANDOFF_SPEF) \
+	    SLICE_MODE_SDC=$(ROOT)/flow/constraints/rlq_slice_$$mode.sdc SLICE_HANDOFF_STEM=$(HANDOFF_STEM) \
+	    $(HANDOFF_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/finish.mk run RUN_SCRIPT=$(HANDOFF_SCRIPT) \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode; \
+	done
+	@ls -l $(HANDOFF_DIR)

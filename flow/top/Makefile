@@ -37,7 +37,7 @@ SLICE_LEFS = $(SLICE_N_VIEWS)/rlq_slice_n.lef $(SLICE_E_VIEWS)/rlq_slice_e.lef
 SLICE_LIBS = $(SLICE_N_VIEWS)/rlq_slice_n_slow.lib $(SLICE_E_VIEWS)/rlq_slice_e_slow.lib
 LIBRARIES = $(TOP_DIR)/libraries.tcl $(SLICE_LEFS) $(SLICE_LIBS)
 
-.PHONY: synth slice-views floorplan pdn place cts grt route final gds bumps bumps-check bumps-update overrides clean
+.PHONY: synth slice-views floorplan pdn place cts grt route final gds handoff handoff-only bumps bumps-check bumps-update overrides clean
 
 # Record command-line settings, so that a change reruns synthesis.
 overrides:
@@ -157,6 +157,49 @@ gds: final
 	    -rd in_files="$(CELL_GDS) $(SLICE_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.gds \
 	    -rd tech_file=$(BUILD)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log'
 	@cat $(STAMPS)/times.txt
+
+# Build the top to GDS, then write its hand-off set.
+handoff: gds handoff-only
+
+# Write the hand-off set of the final top under build/handoff: GDS, the
+# abstract LEF, Liberty at each corner, the netlist without and with its
+# physical-only cells, the parasitics and the constraints of every mode. It
+# reads the final database where it stands, with the slices' hand-off
+# views, each view in an OpenROAD session of its own.
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff/rlq_top
+HANDOFF_STEM = $(HANDOFF_DIR)/rlq_top
+HANDOFF_SLICE_N ?= $(PROJECT_DIR)/build/handoff/rlq_slice-n
+HANDOFF_SLICE_E ?= $(PROJECT_DIR)/build/handoff/rlq_slice-e
+HANDOFF_SLICE_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_SLICE_N)/rlq_slice_n_$(corner).lib $(HANDOFF_SLICE_E)/rlq_slice_e_$(corner).lib)
+HANDOFF_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SLICE_LIBS) $(TOP_DIR)/views.tcl
+HANDOFF_STAGE = $(PROJECT_DIR)/flow/common/stage.sh $(HANDOFF_DIR)/stamps
+HANDOFF_RUN = $(PROJECT_DIR)/flow/slice/view.sh $(2) env TOP_VIEW=$(1) TOP_VIEW_STEM=$(HANDOFF_STEM) \
+  TOP_STAGE_INPUT=6_final.odb TOP_SPEF=$(BUILD)/6_final.spef SLICE_N_VIEWS=$(HANDOFF_SLICE_N) SLICE_E_VIEWS=$(HANDOFF_SLICE_E) \
+  $(OPENROAD) $(TOP_DIR)/views.tcl $(HANDOFF_DIR)/logs/$(1).log
+
+handoff-only:
+	@for file in $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(HANDOFF_SLICE_LIBS); do \
+	  if [ ! -s $$file ]; then echo "handoff: no $$file, build the final top and the slices' hand-off first"; exit 1; fi; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "handoff: rlq_top from $(BUILD)/6_final.odb"
+	@$(HANDOFF_STAGE) gds $(HANDOFF_STEM).gds $(BUILD)/6_final.gds -- cp $(BUILD)/6_final.gds $(HANDOFF_STEM).gds
+	@$(HANDOFF_STAGE) spef $(HANDOFF_STEM).spef $(BUILD)/6_final.spef -- cp $(BUILD)/6_final.spef $(HANDOFF_STEM).spef
+	@$(HANDOFF_STAGE) physical $(HANDOFF_STEM)_physical.v $(HANDOFF_INPUTS) -- \
+	  $(call HANDOFF_RUN,physical,$(HANDOFF_STEM)_physical.v)
+	@for file in $(HANDOFF_STEM).lef $(HANDOFF_STEM).v; do \
+	  if [ ! -s $$file ]; then echo "handoff: $$file was not written"; exit 1; fi; \
+	done
+	@set -e; for corner in slow typical fast; do \
+	  $(HANDOFF_STAGE) $$corner $(HANDOFF_STEM)_$$corner.lib $(HANDOFF_INPUTS) -- \
+	    $(call HANDOFF_RUN,$$corner,$(HANDOFF_STEM)_$$corner.lib); \
+	done
+	@set -e; for mode in $(MODES); do \
+	  $(HANDOFF_STAGE) sdc-$$mode $(HANDOFF_STEM)_$$mode.sdc $(HANDOFF_INPUTS) $(TOP_DIR)/load.tcl \
+	    $(wildcard $(PROJECT_DIR)/flow/constraints/rlq_top_*.sdc) -- \
+	    $(call HANDOFF_RUN,$$mode,$(HANDOFF_STEM)_$$mode.sdc); \
+	done
+	@ls -l $(HANDOFF_DIR)
 
 bumps: pdn
 	@$(STAGE) bumps $(BUILD)/bumps.toml $(BUILD)/3_pdn.odb $(TOP_DIR)/bumps.tcl $(TOP_DIR)/bump_plan.tcl -- \

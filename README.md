@@ -97,4 +97,38 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 Build products go to `build/`, which can be a link to a cache folder. A stage
 reruns only when the content of its inputs changes.
 
+## Hand-off views
+
+`make handoff` writes the hand-off set of every level into
+`build/handoff/<level>/`, where the level is `rlq_slice-n`, `rlq_slice-e` or
+`rlq_top` and each file is named after its cell (`rlq_slice_n`, `rlq_slice_e`
+or `rlq_top`). `make handoff-n`, `make handoff-e` and `make handoff-top`
+write one level, and the top's Liberty and constraints read the slices'
+hand-off views of the same corner, so `handoff-top` writes those first. The
+targets read the final databases where they stand and never rebuild them.
+`make slice-n-gds` and `make -f flow/top/Makefile handoff` build the level to
+GDS first.
+
+| View | Path | Target |
+|---|---|---|
+| Layout | `<cell>.gds` | `make handoff` |
+| Abstract | `<cell>.lef` | `make handoff` |
+| Liberty at SS, TT and FF | `<cell>_slow.lib`, `<cell>_typical.lib`, `<cell>_fast.lib` | `make handoff` |
+| Netlist of the logic cells | `<cell>.v` | `make handoff` |
+| Netlist with taps, fill, decaps and supply pins | `<cell>_physical.v` | `make handoff` |
+| Parasitics | `<cell>.spef` | `make handoff` |
+| Constraints of each mode | `<cell>_func.sdc`, `<cell>_shift.sdc`, `<cell>_mbist.sdc` | `make handoff` |
+| Scan shift and capture on the final netlists | `build/scan/final-*/sim.log` | `make check-final-scan` |
+| Memory BIST on the nine final netlists | `build/bist/final/*.log` | `make check-final-bist` |
+
+Each Liberty view is a timing model of the routed level, written in an
+OpenROAD session of its own corner with propagated clocks and the extracted
+parasitics, so the slice views carry the slice's clock insertion delay. The
+ASAP7 extraction rules hold one process corner, so one SPEF serves all three
+corners. The constraints are written by OpenROAD from the committed mode
+files on the final database, and their port budgets name the reference
+register's clock pin, so they need none of the sign-off procedures. Timing
+that depends on the SRAM macros rests on their typical-only views and is an
+estimate.
+
 Test command: `make ci`

@@ -279,6 +279,24 @@ each run gives the tool's own lines, the cause and what followed.
      - n/a
      - not run
      - IR 0.930% (VDD), 1.372% (VSS)
+   * - N1
+     - ``rlq_slice-n`` (B8), ``rlq_slice-e`` (B7) and ``rlq_top`` (T8) final netlists, scan shift and capture
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass, 20 chains, 0 errors
+   * - N2
+     - nine final netlists of B8, B7 and T8 together, memory BIST
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass, 80 macros clean, planted cell found
 
 Records:
 
@@ -297,3 +315,4 @@ Records:
 * B7, B8: `Slice metal ECO <slice-eco.rst>`_
 * T9, T10: `Top with routed slice views and the new grid <top-routed-second.rst>`_
 * G1 to G5: `Top grid for the bump sources <top-grid-second.rst>`_
+* N1, N2: `Scan and memory BIST on the final netlists <netlist-sims.rst>`_

@@ -1,0 +1,149 @@
+Scan and memory BIST on the final netlists
+==========================================
+
+Runs N1 and N2 simulated the gate netlists written from the final databases
+of every level: the north slice of B8 and the east slice of B7
+(``build/rlq_slice-n/6_final.odb``, ``build/rlq_slice-e/6_final.odb``) and
+the top of T8 (``build/rlq_top/6_final.odb``). T8 was built before the last
+changes to the top RTL, so both runs must be repeated on the next top
+database. The scripts are those of commits ``d31497a`` (scan) and
+``4aa855c`` (BIST). Each script writes its netlists from a copy of the
+database with OpenROAD, models the standard cells from their typical
+Liberty views, and takes the SRAM and clock-gate models of the bench.
+
+Scan shift and capture (N1)
+---------------------------
+
+``scripts/check_scan.sh`` (``make check-final-scan``) traces every chain of
+the scan insertion report through the netlist, and now also every
+flip-flop's clock pin through buffers and clock gates to a port. It then
+shifts a random pattern through all chains in Icarus, shifts each clock
+alone where a level has two, and ends with one capture edge.
+
+The capture check compares the state that is shifted out after the edge
+with what each flip-flop's own pins called for just before it: the D pin
+where the flip-flop's clock pin rose, and its old state where a clock gate
+held the pin low. The expectation is sampled in the same simulation, so
+the check proves that ``scan_en`` low switches every clocked flip-flop to
+its functional input, that gated flip-flops hold, and that the captured
+state reaches ``scan_out`` in chain order with each flip-flop's polarity. It
+does not prove that the functional logic is correct, which is the task of
+equivalence checking and of the bench on the netlists. All other inputs
+stay at fixed random values, so no X enters from the ports. At the top the
+slices are empty blocks, and the flip-flops behind their outputs are counted
+as unknown and not compared.
+
+Tool lines of the three runs:
+
+.. code-block:: text
+
+   scan: chain 67: 85 flip-flops in report order, 85 inversions, scan_out inverted, clock reg_clk
+   scan: 64 shifts on clk alone
+   scan: 64 shifts on reg_clk alone
+   scan: capture: 2110 flip-flops took D, 5434 held with their clock gated, 304 unknown
+   scan: chain 67: 85 flip-flops on reg_clk, scan_out inverted, 5337 shift compares, 0 errors, 85 capture compares, 0 errors, pass
+   scan: SCAN PASS: 4 chains
+
+   scan: capture: 654 flip-flops took D, 4059 held with their clock gated, 0 unknown
+   scan: chain 7: 590 flip-flops on clk, scan_out true, 1213 shift compares, 0 errors, 590 capture compares, 0 errors, pass
+   scan: SCAN PASS: 8 chains
+
+   scan: capture: 745 flip-flops took D, 3968 held with their clock gated, 0 unknown
+   scan: SCAN PASS: 8 chains
+
+======== ====== ========= ============= ============ ======= ======= =========
+Level    Chains Flip-     Took D        Held (gated) Unknown Errors  Run time
+                flops
+======== ====== ========= ============= ============ ======= ======= =========
+north    8      4,713     654           4,059        0       0       42 s
+east     8      4,713     745           3,968        0       0       42 s
+top      4      7,848     2,110         5,434        304     0       292 s
+======== ====== ========= ============= ============ ======= ======= =========
+
+The check was seen to fail on two bad inputs. With ``SE`` of one flip-flop
+of chain 3 of the north netlist tied high (position 79,
+``u_slice.u_drain.g_skid[0].item_q[9]``), the shift still passes and the
+capture does not::
+
+   scan: chain 3: flip-flop 79 shifts out 0 after capture, expected 1
+   scan: chain 3: 589 flip-flops on clk, scan_out inverted, 1213 shift compares, 0 errors, 589 capture compares, 1 errors, FAIL
+   scan: SCAN FAIL: 1 of 8 chains
+   scan: FAIL: shift or capture
+
+With one flip-flop of the top's ``reg_clk`` chain clocked from a ``clk``
+leaf, the trace fails with ``scan: chain 67: flip-flops on 2 clocks: clk
+reg_clk``.
+
+The capture covers few flip-flops. The clock gates keep their functional
+enables during capture, and with a random state most of them are closed, so
+only 14% to 16% of a slice's flip-flops and 27% of the top's take D. The
+same fault tied on position 66 or 71, whose clocks were gated or whose D
+equalled SI, passed. More capture cycles from other seeds would widen this,
+and were not run.
+
+Memory BIST (N2)
+----------------
+
+``scripts/check_bist.sh`` (``make check-final-bist``) places the north
+netlist in ``u_slice_0`` to ``u_slice_3`` and the east netlist in
+``u_slice_4`` to ``u_slice_7`` under the top netlist, checks that the top
+holds the eight slices and each slice its ten macros, and builds the
+testbench ``tests/bist/rlq_bist_tb.sv`` with Verilator. The testbench
+resets both domains, reads ``ID`` and ``BIST_STATUS``, writes ``BIST_START``
+for all eight slices over the register port, polls ``BIST_STATUS`` until no
+slice is busy and reads every ``BIST_FAIL_N``. The first run has clean
+macros and expects every fail bit clear. The second plants a stuck-at-0
+cell through the bench's fault plusargs and expects exactly that macro's
+bit.
+
+The bench's own ``+test=bist`` could not serve here. It expects slice 3 to
+fail with ``BIST_FAIL_3`` = 0x020 whatever the fault plusargs say, so it
+fails on clean macros and on a fault planted anywhere else.
+
+.. code-block:: text
+
+   bist: bench build done after 281 s
+   bist: clean: BIST_STATUS 0000ff00 after 54 polls, 5243 clk cycles from the start request
+   bist: clean: BIST PASS: 80 macros tested, BIST_STATUS 0000ff00
+   bist: fault run, stuck-at-0 at bit 17 of word 77 in u_slice_3 u_buffer_ram_5, expecting fault
+   bist: fault: BIST_STATUS 0008ff00 after 54 polls, 5243 clk cycles from the start request
+   bist: fault: BIST_FAIL_3 = 020, expected 020
+   bist: fault: BIST PASS: 80 macros tested, BIST_STATUS 0008ff00
+   bist: PASS: 80 macros clean, and the planted cell found in u_slice_3 u_buffer_ram_5 alone
+
+========== ================ ================= =========================
+Run        BIST_STATUS      BIST_FAIL_N       Result
+========== ================ ================= =========================
+clean      0x0000FF00       0 for every slice pass
+fault      0x0008FF00       0x020 in slice 3, pass
+                            0 elsewhere
+========== ================ ================= =========================
+
+The 5,243 cycles from the start request to the first poll that saw no
+slice busy contain the 5,124 cycles of the test. A missing database gives
+``bist: FAIL: no file ...`` with exit 2. With the fault planted and a clean
+result expected (``--expect-clean``) the run fails as it must:
+
+.. code-block:: text
+
+   bist: fault run, stuck-at-0 at bit 17 of word 77 in u_slice_3 u_buffer_ram_5, expecting clean
+   bist: fault: ERROR BIST_STATUS 0008ff00, expected 0000ff00
+   bist: fault: ERROR BIST_FAIL_3 00000020, expected 00000000
+   bist: fault: BIST FAIL: 2 errors
+   bist: FAIL: 1 of 2 runs
+
+The simulation is two-state, with every variable started at a random value,
+so it does not show unknowns after reset. That is the four-state reset
+check's task (``scripts/check_reset.sh``). Only the buffer macro 5 of slice
+3 was planted. The other macros' fail bits rest on the same controller,
+replicated in every slice, and on the bench's runs on RTL.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of all three levels from the same
+databases into ``build/handoff/`` in 3 minutes per slice and 6 minutes for
+the top. The top's Liberty views differ by corner as they should (clock to
+``sm0_drn_valid`` 913 ps at SS, 689 ps at TT and 559 ps at FF, smallest load
+and slew). The ASAP7 extraction rules hold one process corner, so the flow's
+single SPEF of each level is handed over for all three corners.

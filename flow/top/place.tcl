@@ -382,6 +382,15 @@ puts [format "Notch corner: %.0f%% of the rows above it and %.0f%% beside it tak
   [window_density [expr {$corner_x - $corner_reach}] $corner_y [expr {$corner_x + $corner_reach}] [expr {$corner_y + $corner_reach}]] \
   [window_density $corner_x [expr {$corner_y - $corner_reach}] [expr {$corner_x + $corner_reach}] $corner_y]]
 
+# Take the corner's blockages off again
+# Legalization counts the taps and end caps in a partial blockage as
+# misplaced (DPL-0033), and global placement has done what they are for.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == $corner_density} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Release the pinned cells to legalization
 foreach cell $pinned {
   $cell setPlacementStatus PLACED

@@ -613,12 +613,16 @@ module rlq_tb;
           available--;
         end
       end
-      // Lane i serves slice (t + 4i) mod 8 in cycle t. Its data is complemented
-      // every cycle, so the line parity that matches the data alternates too.
+      // Lane i serves slice (t + 3i) mod 8 in cycle t. Both lanes carry the same
+      // data, complemented every cycle, so the line parity that matches the data
+      // alternates too. The odd distance between the two slices gives each slice
+      // an even line and an odd line in every eight cycles. Equal data on both
+      // lanes keeps the top's return lanes toggling whichever order the
+      // crossbar picks the two returns in.
       RETURN_VIRUS: begin
         for (int i = 0; i < 2 && available > 0; i++) begin
           if (lane_return[i] != null) continue;
-          lane_return[i] = virus_take((cycle + 1 + 4 * i) % SLICES, (cycle + 1 + i) % 2 == 1);
+          lane_return[i] = virus_take((cycle + 1 + 3 * i) % SLICES, (cycle + 1) % 2 == 1);
           if (lane_return[i] == null) virus_stalls++;
           else available--;
         end
@@ -674,7 +678,7 @@ module rlq_tb;
     // carry even lines with the pattern and odd lines with its complement
     if (return_mode == RETURN_VIRUS) begin
       lane_data[0] = (cycle + 1) % 2 == 1 ? ~VIRUS_PATTERN : VIRUS_PATTERN;
-      lane_data[1] = ~lane_data[0];
+      lane_data[1] = lane_data[0];
     end
     for (int i = 0; i < 2; i++) begin
       link_rtn_valid[i] = lane_return[i] != null;
@@ -1427,7 +1431,7 @@ module rlq_tb;
       end
     end
 
-    rlq_report::note("virus: both lanes every cycle over slices t and t + 4, complemented data, complementary loads");
+    rlq_report::note("virus: both lanes every cycle over slices t and t + 3, data complemented every cycle, complementary loads");
     rlq_report::note("virus: a four-line load once a slice owes no request, a load without lanes in every other cycle that it accepts");
     virus_fields = 1'b1;
     virus_issue = 1'b1;

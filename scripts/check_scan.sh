@@ -4,25 +4,28 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: scripts/check_scan.sh [--work DIR] [--seed N] DESIGN REPORT"
+  echo "usage: scripts/check_scan.sh [--work DIR] [--seed N] [--captures N] DESIGN REPORT"
   echo "  DESIGN is a placed database (.odb, read from a copy) or its gate netlist (.v), REPORT its scan"
   echo "  chain report. Traces every chain of the report and every flip-flop's clock through the"
   echo "  netlist, then shifts a random pattern through all chains at once in Icarus with scan_en high"
   echo "  and checks that each scan_out stays unknown until its chain is full and then repeats scan_in"
   echo "  with the chain's polarity. Where chains are on several clocks, each clock then shifts alone"
-  echo "  and the chains of the others must hold. Last, one capture edge with scan_en low, after which"
-  echo "  the shifted-out state must equal each flip-flop's D pin from before the edge, or its old"
-  echo "  state where its clock was gated. Other inputs stay at fixed random values throughout."
+  echo "  and the chains of the others must hold. Last, N capture edges (default 4) with scan_en low,"
+  echo "  each from a new random state, after which the shifted-out state must equal each flip-flop's"
+  echo "  D pin from before the edge, or its old state where its clock was gated. Other inputs take"
+  echo "  fixed random values, new ones for each capture."
   echo "  Works on rlq_slice_n, rlq_slice_e and rlq_top (its own chains, the slices as empty blocks)."
   exit 2
 }
 
 work=
 seed=1
+captures=4
 while [ $# -gt 2 ]; do
   case $1 in
     --work) work=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --captures) captures=$2; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -46,6 +49,7 @@ done
 [ -s "$design" ] || fail "no design $design"
 [ -s "$report" ] || fail "no scan chain report $report"
 [[ $seed =~ ^[0-9]+$ ]] || fail "seed '$seed'"
+[[ $captures =~ ^[1-9][0-9]*$ ]] || fail "captures '$captures'"
 work=${work:-build/scan/$(basename "$(dirname "$(realpath "$design")")")}
 rm -rf "$work"
 mkdir -p "$work"
@@ -130,7 +134,8 @@ open(sys.argv[2], "w").write(header.group(0) + "\nendmodule\n")
 EOF
   sources+=("$work/$block.sv")
 done
-python3 tests/scan/port_declarations.py "$work/netlist.v" "$module" "$work/ports.svh" "$seed" | sed 's/^ports:/scan:/' \
+python3 tests/scan/port_declarations.py "$work/netlist.v" "$module" "$work/ports.svh" "$seed" \
+  clk,reg_clk,rst_n,reg_rst_n,scan_en,test_mode,scan_in | sed 's/^ports:/scan:/' \
   || fail "ports of $module not declared"
 defines=(-DDUT="$module" -DSCAN_WIDTH="$width")
 [ "$module" != rlq_top ] || defines+=(-DTOP)
@@ -147,7 +152,7 @@ elapsed "compile"
 
 # shift and capture
 status=0
-timeout 3600 vvp -n "$work/scan.vvp" +chains="$work/chains.txt" +seed="$seed" > "$work/sim.log" 2>&1 || status=$?
+timeout 3600 vvp -n "$work/scan.vvp" +chains="$work/chains.txt" +seed="$seed" +captures="$captures" > "$work/sim.log" 2>&1 || status=$?
 grep "^scan:" "$work/sim.log" || true
 [ "$status" -eq 0 ] || fail "vvp exit $status"
 result=$(grep -E "^SCAN (PASS|FAIL)" "$work/sim.log" | tail -1)

@@ -125,20 +125,29 @@ module rlq_scan_tb;
   endtask
 
   // One capture edge of every clock with scan_en low, then shift the result
-  // out. A flip-flop whose clock pin rose must hold its D pin from before the
-  // edge, one whose pin stayed low its old state, and the chain's polarity
-  // from that flip-flop applies on the way out. Unknown values are counted,
-  // not compared.
-  int captured_new = 0;
-  int captured_held = 0;
-  int captured_unknown = 0;
-  int capture_errors [WIDTH];
-  int capture_compared [WIDTH];
+  // out while a new random state is shifted in. The free inputs get new
+  // random values for each capture. A flip-flop whose clock pin
+  // rose must hold its D pin from before the edge, one whose pin stayed low
+  // its old state, and the chain's polarity from that flip-flop applies on
+  // the way out. Unknown values are counted, not compared.
+  int  seed;
+  int  capture_errors [WIDTH];
+  int  capture_compared [WIDTH];
+  bit  took [WIDTH][MAX_FLOPS];
+  int  took_any = 0;
+  int  flop_count = 0;
 
-  task automatic capture_and_unload();
+  task automatic capture_and_unload(input int round);
     bit [1:0] all_clocks;
     logic expected;
+    int took_now;
+    int held;
+    int unknown;
     all_clocks = '1;
+    took_now = 0;
+    held = 0;
+    unknown = 0;
+    randomize_inputs(seed);
     scan_en = 1'b0;
     #1;
     sample_before();
@@ -160,18 +169,23 @@ module rlq_scan_tb;
         if (clock_before[i][p] === 1'b0 && clock_edge[i][p] === 1'b1) captured[i][p] = ~data[i][p];
         else if (clock_before[i][p] === 1'b0 && clock_edge[i][p] === 1'b0) captured[i][p] = state[i][p];
         else captured[i][p] = 1'bx;
-        if (captured[i][p] !== 1'b0 && captured[i][p] !== 1'b1) captured_unknown++;
-        else if (clock_edge[i][p] === 1'b1) captured_new++;
-        else captured_held++;
+        if (captured[i][p] !== 1'b0 && captured[i][p] !== 1'b1) begin
+          unknown++;
+        end else if (clock_edge[i][p] === 1'b1) begin
+          took_now++;
+          if (!took[i][p]) took_any++;
+          took[i][p] = 1'b1;
+        end else begin
+          held++;
+        end
       end
     end
-    $display("scan: capture: %0d flip-flops took D, %0d held with their clock gated, %0d unknown",
-             captured_new, captured_held, captured_unknown);
+    $display("scan: capture %0d: %0d flip-flops took D, %0d held with their clock gated, %0d unknown",
+             round, took_now, held, unknown);
 
     #(PERIOD / 4);
     scan_en = 1'b1;
     for (int k = 0; k < longest; k++) begin
-      if (k > 0) tick(all_clocks);
       for (int i = 0; i < WIDTH; i++) begin
         if (!active[i] || k >= length[i]) continue;
         expected = captured[i][length[i] - 1 - k];
@@ -181,16 +195,20 @@ module rlq_scan_tb;
         if (scan_out[i] !== expected) begin
           capture_errors[i]++;
           if (capture_errors[i] <= 3)
-            $display("scan: chain %0d: flip-flop %0d shifts out %b after capture, expected %b",
-                     i, length[i] - 1 - k, scan_out[i], expected);
+            $display("scan: chain %0d: flip-flop %0d shifts out %b after capture %0d, expected %b",
+                     i, length[i] - 1 - k, scan_out[i], round, expected);
         end
       end
+      for (int i = 0; i < WIDTH; i++) begin
+        if (active[i]) scan_in[i] = $random(seed);
+      end
+      tick(all_clocks);
     end
   endtask
 
   initial begin
     int shifts;
-    int seed;
+    int captures;
     int failed;
     bit [1:0] all_clocks;
 
@@ -201,6 +219,8 @@ module rlq_scan_tb;
     if (shifts + ALONE_SHIFTS * clock_names.size() >= MAX_CYCLES)
       $fatal(1, "scan: chains of %0d flip-flops are too long", longest);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("captures=%d", captures)) captures = 1;
+    if (captures < 1) $fatal(1, "scan: %0d captures", captures);
     for (int i = 0; i < WIDTH; i++) begin
       for (int t = 0; t < MAX_CYCLES; t++) pattern[i][t] = $random(seed);
     end
@@ -236,8 +256,14 @@ module rlq_scan_tb;
       end
     end
 
-    if (CAPTURE_TRACED) capture_and_unload();
-    else $display("scan: capture skipped, since the chains differ from the report");
+    // Capture from the shifted pattern, then from each new random state
+    if (CAPTURE_TRACED) begin
+      for (int round = 1; round <= captures; round++) capture_and_unload(round);
+      for (int i = 0; i < WIDTH; i++) flop_count += active[i] ? length[i] : 0;
+      $display("scan: %0d of %0d flip-flops took D in at least one of %0d captures", took_any, flop_count, captures);
+    end else begin
+      $display("scan: capture skipped, since the chains differ from the report");
+    end
 
     for (int i = 0; i < WIDTH; i++) begin
       string polarity;
@@ -254,7 +280,7 @@ module rlq_scan_tb;
                i, length[i], clock_names[clock_of[i]], polarity, compared[i], errors[i], capture_compared[i],
                capture_errors[i], verdict);
     end
-    if (CAPTURE_TRACED && captured_new == 0) begin
+    if (CAPTURE_TRACED && took_any == 0) begin
       $display("scan: no flip-flop took its D pin in the capture cycle");
       failed++;
     end

@@ -6,10 +6,12 @@ of every level: the north slice of B8 and the east slice of B7
 (``build/rlq_slice-n/6_final.odb``, ``build/rlq_slice-e/6_final.odb``) and
 the top of T8 (``build/rlq_top/6_final.odb``). T8 was built before the last
 changes to the top RTL, so both runs must be repeated on the next top
-database. The scripts are those of commits ``d31497a`` (scan) and
-``4aa855c`` (BIST). Each script writes its netlists from a copy of the
-database with OpenROAD, models the standard cells from their typical
-Liberty views, and takes the SRAM and clock-gate models of the bench.
+database. The scripts are those of commits ``d31497a`` and ``094b118``
+(scan) and ``4aa855c`` (BIST). Each script writes its netlists from a copy
+of the database with OpenROAD, models the standard cells from their typical
+Liberty views, and takes the SRAM and clock-gate models of the bench. The
+scan results below are from commit ``094b118``, which raised the capture
+cycles from one to four.
 
 Scan shift and capture (N1)
 ---------------------------
@@ -18,7 +20,8 @@ Scan shift and capture (N1)
 the scan insertion report through the netlist, and now also every
 flip-flop's clock pin through buffers and clock gates to a port. It then
 shifts a random pattern through all chains in Icarus, shifts each clock
-alone where a level has two, and ends with one capture edge.
+alone where a level has two, and ends with four capture edges. Each capture
+is unloaded while a new random state is shifted in for the next one.
 
 The capture check compares the state that is shifted out after the edge
 with what each flip-flop's own pins called for just before it: the D pin
@@ -29,9 +32,9 @@ its functional input, that gated flip-flops hold, and that the captured
 state reaches ``scan_out`` in chain order with each flip-flop's polarity. It
 does not prove that the functional logic is correct, which is the task of
 equivalence checking and of the bench on the netlists. All other inputs
-stay at fixed random values, so no X enters from the ports. At the top the
-slices are empty blocks, and the flip-flops behind their outputs are counted
-as unknown and not compared.
+take new random values for each capture, so no X enters from the ports. At
+the top the slices are empty blocks, and the flip-flops behind their outputs
+are counted as unknown and not compared.
 
 Tool lines of the three runs:
 
@@ -40,33 +43,41 @@ Tool lines of the three runs:
    scan: chain 67: 85 flip-flops in report order, 85 inversions, scan_out inverted, clock reg_clk
    scan: 64 shifts on clk alone
    scan: 64 shifts on reg_clk alone
-   scan: capture: 2110 flip-flops took D, 5434 held with their clock gated, 304 unknown
-   scan: chain 67: 85 flip-flops on reg_clk, scan_out inverted, 5337 shift compares, 0 errors, 85 capture compares, 0 errors, pass
+   scan: capture 1: 2110 flip-flops took D, 5434 held with their clock gated, 304 unknown
+   scan: capture 4: 4243 flip-flops took D, 3114 held with their clock gated, 491 unknown
+   scan: 5748 of 7848 flip-flops took D in at least one of 4 captures
+   scan: chain 67: 85 flip-flops on reg_clk, scan_out inverted, 5337 shift compares, 0 errors, 340 capture compares, 0 errors, pass
    scan: SCAN PASS: 4 chains
 
-   scan: capture: 654 flip-flops took D, 4059 held with their clock gated, 0 unknown
-   scan: chain 7: 590 flip-flops on clk, scan_out true, 1213 shift compares, 0 errors, 590 capture compares, 0 errors, pass
+   scan: capture 1: 508 flip-flops took D, 4205 held with their clock gated, 0 unknown
+   scan: 1529 of 4713 flip-flops took D in at least one of 4 captures
+   scan: chain 7: 590 flip-flops on clk, scan_out true, 1213 shift compares, 0 errors, 2360 capture compares, 0 errors, pass
    scan: SCAN PASS: 8 chains
 
-   scan: capture: 745 flip-flops took D, 3968 held with their clock gated, 0 unknown
+   scan: capture 2: 1167 flip-flops took D, 3412 held with their clock gated, 134 unknown
+   scan: 1341 of 4713 flip-flops took D in at least one of 4 captures
    scan: SCAN PASS: 8 chains
 
-======== ====== ========= ============= ============ ======= ======= =========
-Level    Chains Flip-     Took D        Held (gated) Unknown Errors  Run time
-                flops
-======== ====== ========= ============= ============ ======= ======= =========
-north    8      4,713     654           4,059        0       0       42 s
-east     8      4,713     745           3,968        0       0       42 s
-top      4      7,848     2,110         5,434        304     0       292 s
-======== ====== ========= ============= ============ ======= ======= =========
+======== ====== ========= ============= ============= ======= =========
+Level    Chains Flip-     Took D, one   Took D in any Errors  Run time
+                flops     capture       of four
+======== ====== ========= ============= ============= ======= =========
+north    8      4,713     508 to 1,052  1,529 (32%)   0       92 s
+east     8      4,713     422 to 1,167  1,341 (28%)   0       87 s
+top      4      7,848     2,110 to      5,748 (73%)   0       675 s
+                          4,584
+======== ====== ========= ============= ============= ======= =========
+
+With a single capture, as first run, 654 (north), 745 (east) and 2,110
+(top) flip-flops took D, all with 0 errors.
 
 The check was seen to fail on two bad inputs. With ``SE`` of one flip-flop
 of chain 3 of the north netlist tied high (position 79,
 ``u_slice.u_drain.g_skid[0].item_q[9]``), the shift still passes and the
 capture does not::
 
-   scan: chain 3: flip-flop 79 shifts out 0 after capture, expected 1
-   scan: chain 3: 589 flip-flops on clk, scan_out inverted, 1213 shift compares, 0 errors, 589 capture compares, 1 errors, FAIL
+   scan: chain 3: flip-flop 79 shifts out 0 after capture 1, expected 1
+   scan: chain 3: 589 flip-flops on clk, scan_out inverted, 1213 shift compares, 0 errors, 2356 capture compares, 1 errors, FAIL
    scan: SCAN FAIL: 1 of 8 chains
    scan: FAIL: shift or capture
 
@@ -74,12 +85,14 @@ With one flip-flop of the top's ``reg_clk`` chain clocked from a ``clk``
 leaf, the trace fails with ``scan: chain 67: flip-flops on 2 clocks: clk
 reg_clk``.
 
-The capture covers few flip-flops. The clock gates keep their functional
-enables during capture, and with a random state most of them are closed, so
-only 14% to 16% of a slice's flip-flops and 27% of the top's take D. The
-same fault tied on position 66 or 71, whose clocks were gated or whose D
-equalled SI, passed. More capture cycles from other seeds would widen this,
-and were not run.
+The capture covers part of the flip-flops. The clock gates keep their
+functional enables during capture, and from a random state most of a
+slice's gates are closed, so one capture let 9% to 25% of a slice's
+flip-flops take D and four together 28% to 32%. A fault on a flip-flop whose
+gate stays closed is not seen by the capture: with one capture, the same
+fault on positions 66 and 71 passed, since their clocks were gated or
+their D equalled SI. The ``SE`` path of every flip-flop is covered only by
+the shift, which holds ``SE`` high. ``--captures N`` runs more captures.
 
 Memory BIST (N2)
 ----------------

@@ -98,7 +98,7 @@ def blocks(work, workload, netlist):
     text = open(f"{work}/{workload}.instances.json").read().replace("\\", "\\\\")
     for entry in json.loads(text):
         name = plain(entry["name"])
-        if kinds.get(name, "").startswith(("fakeram", "fakeregfile")):
+        if kinds.get(name, "").startswith(("fakeram", "fakeregfile", "rlq_slice")):
             continue
         block = owner(name, driven, loads)
         totals.setdefault(block, [0.0, 0.0, 0.0])

@@ -133,9 +133,10 @@ final: route
 	@cat $(foreach mode,$(MODES),$(BUILD)/reports/6_final_$(mode).rpt)
 
 # Stream the GDS from the final DEF with the platform's layer map, and merge
-# the cell and slice layouts into it. A slice without a GDS is merged as an
-# empty cell and named as such, so that the top can be streamed while the
-# slices are still being routed.
+# the cell and slice layouts into it, each slice's vias under names of its
+# own (see stream.py). A slice without a GDS is merged as an empty cell and
+# named as such, so that the top can be streamed while the slices are still
+# being routed.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SLICE_N_GDS ?= $(SLICE_N_VIEWS)/6_final.gds
 SLICE_E_GDS ?= $(SLICE_E_VIEWS)/6_final.gds
@@ -150,12 +151,12 @@ EMPTY_CELLS = $(subst $(SPACE),|,$(strip fake.* $(MISSING_GDS)))
 
 gds: final
 	@$(foreach cell,$(MISSING_GDS),echo "gds: WARNING no GDS for $(cell), merged as an empty cell";)
-	@$(STAGE) gds $(BUILD)/6_final.gds $(BUILD)/6_final.def $(SLICE_LEFS) $(SLICE_GDS) -- \
+	@$(STAGE) gds $(BUILD)/6_final.gds $(BUILD)/6_final.def $(SLICE_LEFS) $(SLICE_GDS) $(TOP_DIR)/stream.py -- \
 	  bash -o pipefail -c 'mkdir -p $(BUILD)/objects && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(BUILD)/objects/klayout.lyt --lef-files $(CELL_LEFS) $(SLICE_LEFS) --reference-dir $(BUILD) && \
-	  GDS_ALLOW_EMPTY="$(EMPTY_CELLS)" klayout -zz -rd design_name=rlq_top -rd in_def=$(BUILD)/6_final.def \
-	    -rd in_files="$(CELL_GDS) $(SLICE_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.gds \
-	    -rd tech_file=$(BUILD)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log'
+	  klayout -zz -rd design_name=rlq_top -rd in_def=$(BUILD)/6_final.def \
+	    -rd cell_files="$(CELL_GDS)" -rd slice_files="$(SLICE_GDS)" -rd out_file=$(BUILD)/6_final.gds \
+	    -rd tech_file=$(BUILD)/objects/klayout.lyt -rd allow_empty="$(EMPTY_CELLS)" -r $(TOP_DIR)/stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log'
 	@cat $(STAMPS)/times.txt
 
 # Build the top to GDS, then write its hand-off set.

@@ -853,6 +853,14 @@ from ``clk`` (run W2). A gate's enable comes from registers or shallow logic, be
 gate sits early in the tree and its enable has less time than a flip-flop's
 data.
 
+The group counters are gated in two levels, so that an idle warp's counters
+draw no clock beyond its first gate. Each warp has a gate on ``clk`` that
+opens when any port hits one of its groups, and the count and block gates of
+those groups are clocked from it. The tree therefore reaches 64 warp gates
+instead of 256 group gates, and a group gate toggles only in the cycles in
+which its warp is hit. The warp enable is the OR of its groups' enables,
+which adds one gate level to the group decode.
+
 ``rst_n`` passes through ``rlq_reset_sync`` (two stages) in the top and is
 registered once more for each slice in the spine. Inside the slice it is
 synchronous everywhere. ``reg_rst_n`` passes through its own ``rlq_reset_sync``

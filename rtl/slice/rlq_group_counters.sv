@@ -107,6 +107,22 @@ module rlq_group_counters
     endcase
   end
 
+  // per-warp gates
+  // A group's gates are clocked from its warp's gate, which opens only when a
+  // port hits one of the warp's groups in use.
+  logic [IDS-1:0]   group_enable;
+  logic [WARPS-1:0] warp_clk;
+
+  for (genvar w = 0; w < WARPS; w++) begin : g_warp
+    rlq_clock_gate u_warp_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (|group_enable[4*w +: 4]),
+      .scan_en (scan_en),
+      .gclk    (warp_clk[w])
+    );
+  end
+
   // per-group state
   for (genvar i = 0; i < IDS; i++) begin : g_group
     if ((i % 4) < GROUPS) begin : g_used
@@ -122,10 +138,12 @@ module rlq_group_counters
       assign hit_free = (freed_valid & (freed_gid == i[7:0]))
                       | (wake_free_valid & (wake_free_gid == i[7:0]));
 
+      assign group_enable[i] = hit_rtn | hit_inc | hit_alloc | hit_free;
+
       rlq_clock_gate u_gate (
-        .clk     (clk),
+        .clk     (warp_clk[i / 4]),
         .rst_n   (rst_n),
-        .enable  (hit_rtn | hit_inc | hit_alloc | hit_free),
+        .enable  (group_enable[i]),
         .scan_en (scan_en),
         .gclk    (group_clk)
       );
@@ -171,7 +189,7 @@ module rlq_group_counters
       logic [6:0] block_q;
 
       rlq_clock_gate u_block_gate (
-        .clk     (clk),
+        .clk     (warp_clk[i / 4]),
         .rst_n   (rst_n),
         .enable  (hit_alloc),
         .scan_en (scan_en),
@@ -184,6 +202,7 @@ module rlq_group_counters
 
       assign block[i] = block_q;
     end else begin : g_unused
+      assign group_enable[i] = 1'b0;
       assign count[i] = '0;
       assign open[i] = 1'b0;
       assign in_use[i] = 1'b0;

@@ -6,14 +6,14 @@ SIGNOFF_CORES ?= 8
 VARIANTS := n e
 
 .PHONY: help model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases \
-        check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total \
+        check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total virus-activity \
         check-final-bist handoff handoff-n handoff-e handoff-top \
         slice-n slice-e top $(foreach v,$(VARIANTS),slice-$(v)-synth slice-$(v)-floorplan slice-$(v)-place slice-$(v)-views slice-$(v)-check slice-$(v)-cts slice-$(v)-route slice-$(v)-gds) \
         top-synth top-floorplan top-pdn top-place top-cts top-route top-gds
 
 help:
 	@echo "targets: model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases"
-	@echo "         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total"
+	@echo "         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total virus-activity"
 	@echo "         slice-{n,e}-{synth,floorplan,place,views,check,cts,route,gds} slice-{n,e}"
 	@echo "         top-{synth,floorplan,pdn,place,cts,route,gds} top"
 	@echo "         check-final-bist handoff handoff-{n,e,top}"
@@ -131,9 +131,17 @@ check-flat:
 check-outline:
 	scripts/check_outline.sh --work build/outline
 
+FINAL_BLOCK = --top build/rlq_top/6_final.odb --top-spef build/rlq_top/6_final.spef \
+              --north $(FINAL_N)/6_final.odb --north-spef $(FINAL_N)/6_final.spef \
+              --east $(FINAL_E)/6_final.odb --east-spef $(FINAL_E)/6_final.spef
+
+# virus and sustained power of the top and eight slices together
 check-power:
-	scripts/power_ratio.sh --spef $(FINAL_N)/6_final.spef --work build/power/final-n build/rlq_slice-n/6_final.odb flow/constraints/rlq_slice_func.sdc
-	scripts/power_ratio.sh --spef $(FINAL_E)/6_final.spef --instance u_slice_4 --work build/power/final-e build/rlq_slice-e/6_final.odb flow/constraints/rlq_slice_func.sdc
+	scripts/power_ratio_block.sh $(FINAL_BLOCK) --work build/power/block
+
+# the virus activity of the whole block, written to build/power/virus/virus.window.vcd
+virus-activity:
+	scripts/power_ratio_block.sh $(FINAL_BLOCK) --vcd-only --work build/power/virus
 
 check-final-scan:
 	scripts/check_scan.sh --work build/scan/final-n build/rlq_slice-n/6_final.odb build/rlq_slice-n/scan_chains.rpt

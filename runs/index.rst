@@ -297,6 +297,24 @@ each run gives the tool's own lines, the cause and what followed.
      - n/a
      - n/a
      - pass, 80 macros clean, planted cell found
+   * - W4
+     - whole block, T8 with B8 and B7 final, earlier virus
+     - GDS of T8, B8 and B7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ratio 1.003 (top 0.787, slices 1.254)
+   * - W5
+     - whole block, T8 with B8 and B7 final, virus issuing in every ready cycle
+     - GDS of T8, B8 and B7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ratio 1.701 (top 1.593, slices 1.826)
 
 Records:
 
@@ -316,3 +334,4 @@ Records:
 * T9, T10: `Top with routed slice views and the new grid <top-routed-second.rst>`_
 * G1 to G5: `Top grid for the bump sources <top-grid-second.rst>`_
 * N1, N2: `Scan and memory BIST on the final netlists <netlist-sims.rst>`_
+* W4, W5: `Virus to sustained power on the whole block <power-ratio-block.rst>`_

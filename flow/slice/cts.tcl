@@ -144,15 +144,42 @@ dict for {key buffers} $leaves {
 puts "cts: $moved clock pins moved to a nearer leaf buffer"
 puts "cts: [centre_leaf_buffers $block] leaf buffers moved again"
 
+# Return whether a clock net lies below a clock gate
+proc on_gated_clock {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
 # Hang each macro clock pin on the register tree. Its own buffer joins the
 # leaf net of the nearest clock gate, so the macro is clocked one buffer
-# after the gates, a little ahead of the gated flip-flops.
+# after the gates, a little ahead of the gated flip-flops. Only gates on the
+# ungated tree qualify, since the counters' group gates sit below their
+# warp's gate, whose clock stops while the warp is idle.
 set gate_pins {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![on_gated_clock [[$inst findITerm CLK] getNet]]} {
     lappend gate_pins [$inst findITerm CLK]
   }
 }
+puts "cts: [llength $gate_pins] gates on the ungated tree for the macro clock buffers"
+
 set macro_buffer [[ord::get_db] findMaster $::env(SLICE_MACRO_CLOCK_BUFFER)]
 
 # Find the M5 supply straps of the core grid, as x centre and y span, and the

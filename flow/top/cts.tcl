@@ -118,17 +118,37 @@ proc slice_arrival {name corner} {
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk $corner] * 1e12}]
 }
 
-# Return how much later than its target each slice's clk pin is, in ps
+# Return the mean clock arrival in ps at a feed's end, a slice's clk pin or
+# the registers of a late group
+proc feed_arrival {name corner} {
+  global late_groups
+  if {![dict exists $late_groups $name]} {
+    return [slice_arrival $name $corner]
+  }
+  set total 0.0
+  set pins [dict get $late_groups $name]
+  foreach pin $pins {
+    set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]}]
+  }
+  return [expr {$total / [llength $pins] * 1e12}]
+}
+
+# Return how much later than its target each feed's end is, in ps
 # A slice's clk pin must see the clock one insertion delay before the mean
 # arrival at the top's registers, so that the slice's registers and the
-# top's are clocked together.
+# top's are clocked together. A late group's registers must see it at the
+# mean.
 proc feed_lateness {corner} {
-  global feeds insertion block
+  global feeds insertion block late_groups
   set mean [mean_clock_arrival clk $corner]
   set lateness {}
   dict for {name last} $feeds {
-    set master [[[$block findInst $name] getMaster] getName]
-    dict set lateness $name [expr {[slice_arrival $name $corner] - ($mean - [dict get $insertion $master $corner])}]
+    set target $mean
+    if {![dict exists $late_groups $name]} {
+      set master [[[$block findInst $name] getMaster] getName]
+      set target [expr {$mean - [dict get $insertion $master $corner]}]
+    }
+    dict set lateness $name [expr {[feed_arrival $name $corner] - $target}]
   }
   return $lateness
 }
@@ -174,190 +194,38 @@ proc branch_means {corner} {
   return $means
 }
 
-# Legalize the trees
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-detailed_placement
-estimate_parasitics -placement
-
-# Balance the branches of the register tree
-# The tree builder balances each clock gate's input against the ungated
-# registers, but not the gate's own subtree, so gated registers come about
-# 50 ps after ungated ones and the spread across the top exceeds the port
-# skew limit. Each branch is delayed at its head, a clock gate's input or
-# the register tree's root, to the latest branch's mean arrival at slow.
-set register_root [$block findInst clkbuf_regs_0_[$clock_net getName]]
-if {$register_root eq "NULL"} {
-  error "the tree builder left no register tree root clkbuf_regs_0_[$clock_net getName]"
-}
-set register_root [$register_root findITerm A]
-set branches {}
-sta::worst_slack_cmd max
-foreach pin [all_registers -clock clk -clock_pins] {
-  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  if {![dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]} {
-    continue
-  }
-  dict lappend branches [branch_head $pin] $pin
-}
-set delay_index 0
-set step 15.0
-for {set round 0} {$round < 3} {incr round} {
-  set before [branch_means slow]
-  set target [tcl::mathfunc::max {*}[dict values $before]]
-  set added {}
-  dict for {head mean} $before {
-    set count [expr {int(round(($target - $mean) / $step))}]
-    if {$count > 0} {
-      delay_chain $head $count
-      dict set added $head $count
-    }
-  }
-  if {[dict size $added] == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set after [branch_means slow]
-  set measured {}
-  dict for {head count} $added {
-    lappend measured [expr {([dict get $after $head] - [dict get $before $head]) / $count}]
-  }
-  set step [expr {max(5.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
-  puts [format "cts: round %d delayed %d of %d branches by %d buffers, %.1f ps each at slow" $round \
-    [dict size $added] [dict size $branches] [tcl::mathop::+ {*}[dict values $added]] $step]
-}
-set means [dict values [branch_means slow]]
-puts [format "cts: branch means from %.1f to %.1f ps at slow" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-
-# Build a feed from the clock port to each slice
-# The feed runs up the vertical notch edge and along the slice's spine, with
-# a buffer every 120 um, and ends in a strong buffer beside the clk pin. A
-# view written before the slice's tree was built gives its clk pin the whole
-# unbuffered clock net as load, so that buffer is then the largest there is.
-# Feeds share their route up to the arm, so each feed's buffers stand 4 um
-# further along it than the previous feed's, starting 6 um from the port.
-# Stacked, eight first buffers drew their current from the ends of the same
-# few rails at the notch edge (5.5% of drop in run T8).
-set repeater [$db findMaster BUFx12f_ASAP7_75t_L]
-lassign [$clock_port getFirstPinLocation] found port_x port_y
-set feeds {}
-set feed_index 0
-foreach pin $slices {
-  set inst [$pin getInst]
-  set name [$inst getName]
-  set box [$inst getBBox]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  if {[[$inst getMaster] getName] eq "rlq_slice_n"} {
-    set approach_x $pin_x
-    set approach_y [expr {[$box yMin] - 3 * $dbu}]
-    set route [list $port_x $port_y $port_x $approach_y $approach_x $approach_y]
-  } else {
-    set approach_x [expr {[$box xMin] - 3 * $dbu}]
-    set approach_y $pin_y
-    set route [list $port_x $port_y $approach_x $port_y $approach_x $approach_y]
-  }
-  set net $clock_net
-  set index 0
-  set stagger [expr {4 * $feed_index * $dbu}]
-  incr feed_index
+# Build a feed of buffers every 120 um along a route, ending in a buffer of
+# the given master at the route's end, and return that buffer and the count
+# Feeds that share their first segment are staggered by their index, each
+# feed's buffers standing 4 um further along than the previous feed's,
+# starting 6 um from the source.
+proc build_feed {name source route master index} {
+  global block db dbu
+  set repeater [$db findMaster BUFx12f_ASAP7_75t_L]
+  set stagger [expr {4 * $index * $dbu}]
   set points [lrange [route_points $route [expr {6 * $dbu + $stagger}]] 0 1]
   lappend points {*}[route_points $route [expr {120 * $dbu}] [expr {120 * $dbu + $stagger}]]
+  set net $source
+  set count 0
   foreach {x y} $points {
-    set net [clock_buffer clkfeed_${name}_$index $repeater $net $x $y]
-    incr index
+    set net [clock_buffer clkfeed_${name}_$count $repeater $net $x $y]
+    incr count
   }
-  set load [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/clk] 0] capacitance]
-  set master [expr {$load > 100.0 ? "BUFx24_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-  set net [clock_buffer clkfeed_${name}_last [$db findMaster $master] $net $approach_x $approach_y]
-  $pin connect $net
-  dict set feeds $name [$block findInst clkfeed_${name}_last]
-  puts [format "cts: %s fed by %d buffers over %.0f um, %.0f fF at its clk pin" $name [expr {$index + 1}] \
-    [expr {(abs($approach_x - $port_x) + abs($approach_y - $port_y)) / double($dbu)}] $load]
+  clock_buffer clkfeed_${name}_last [$db findMaster $master] $net {*}[lrange $route end-1 end]
+  return [list [$block findInst clkfeed_${name}_last] [incr count]]
 }
 
-# Legalize the feeds
-detailed_placement
-estimate_parasitics -placement
-
-# Delay the register tree if a feed cannot be early enough
-# A slice farther away than its insertion delay allows becomes the latest
-# sink, so the register tree follows it through a chain at its root.
-set step 15.0
-set late [tcl::mathfunc::max {*}[dict values [feed_lateness slow]]]
-if {$late > 0.0} {
-  set count [expr {int(ceil($late / $step))}]
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match clkfeed_* [[$iterm getInst] getName]]} {
-      delay_chain $iterm $count
+# Return each register's clock arrival in ps at a corner
+proc register_arrivals {pins corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $times clk $corner]} {
+      dict set arrivals $pin [expr {[dict get $times clk $corner] * 1e12}]
     }
   }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "cts: register tree delayed by %d buffers, since a slice came %.1f ps late" $count $late]
-}
-
-# Delay each feed to its target
-# Delay buffers ahead of the feed's last buffer make up the difference. The
-# first round adds at most four to each feed to measure the delay of one at
-# both corners. The next rounds add the count that leaves the smaller error
-# of the two corners, since the buffers scale less with the corner than the
-# register tree does.
-set step_fast 10.0
-for {set round 0} {$round < 4} {incr round} {
-  set added {}
-  set before_slow [feed_lateness slow]
-  set before_fast [feed_lateness fast]
-  dict for {name lateness} $before_slow {
-    set early_fast [expr {-[dict get $before_fast $name]}]
-    set best 0
-    set best_error [expr {max(abs($lateness), abs($early_fast))}]
-    for {set count 1} {$count * $step < 2 * max(-$lateness, 0) + $step} {incr count} {
-      set error [expr {max(abs($lateness + $count * $step), abs($count * $step_fast - $early_fast))}]
-      if {$error < $best_error} {
-        set best $count
-        set best_error $error
-      }
-    }
-    if {$round == 0} {
-      set best [expr {min($best, 4)}]
-    }
-    if {$best > 0} {
-      delay_chain [[dict get $feeds $name] findITerm A] $best
-      dict set added $name $best
-    }
-  }
-  if {[dict size $added] == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
-  # Measure the delay of one buffer at each corner from this round's additions
-  set after_slow [feed_lateness slow]
-  set after_fast [feed_lateness fast]
-  set measured_slow {}
-  set measured_fast {}
-  dict for {name count} $added {
-    lappend measured_slow [expr {([dict get $after_slow $name] - [dict get $before_slow $name]) / $count}]
-    lappend measured_fast [expr {([dict get $after_fast $name] - [dict get $before_fast $name]) / $count}]
-  }
-  set step [expr {max(5.0, [tcl::mathop::+ {*}$measured_slow] / [llength $measured_slow])}]
-  set step_fast [expr {max(3.0, [tcl::mathop::+ {*}$measured_fast] / [llength $measured_fast])}]
-  puts [format "cts: round %d added %d delay buffers, %.1f ps each at slow and %.1f ps at fast" $round \
-    [tcl::mathop::+ {*}[dict values $added]] $step $step_fast]
-}
-
-# report the balance
-foreach corner {slow fast} {
-  puts [format "cts: mean register clock arrival %.1f ps at %s" [mean_clock_arrival clk $corner] $corner]
-  dict for {name lateness} [feed_lateness $corner] {
-    puts [format "cts: %s clk at %.1f ps at %s, %.1f ps from its target" $name [slice_arrival $name $corner] \
-      $corner $lateness]
-  }
+  return $arrivals
 }
 
 # Give registers on the trunk a leaf buffer
@@ -402,7 +270,385 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $trunk_leaves leaf buffers added for registers on the trunk"
+
+# Legalize the trees
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 detailed_placement
+estimate_parasitics -placement
+
+# Balance the branches of the register tree
+# The tree builder balances each clock gate's input against the ungated
+# registers, but not the gate's own subtree, so gated registers come about
+# 50 ps after ungated ones and the spread across the top exceeds the port
+# skew limit. Each branch is delayed at its head, a clock gate's input or
+# the register tree's root, to the latest branch's mean arrival at slow.
+set register_root [$block findInst clkbuf_regs_0_[$clock_net getName]]
+if {$register_root eq "NULL"} {
+  error "the tree builder left no register tree root clkbuf_regs_0_[$clock_net getName]"
+}
+set register_root [$register_root findITerm A]
+set branches {}
+sta::worst_slack_cmd max
+foreach pin [all_registers -clock clk -clock_pins] {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {![dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]} {
+    continue
+  }
+  dict lappend branches [branch_head $pin] $pin
+}
+set register_pins [concat {*}[dict values $branches]]
+set delay_index 0
+
+# Feed the late registers of the register tree from its root
+# The tree builder puts the register tree's branch points on the notch
+# edge. Registers out along the spines then hang on long repaired wires and
+# come 100 to 240 ps after the mean, while the bulk near the root comes 40
+# to 80 ps before it (run T10). Registers more than 80 ps after the tree's
+# median are taken off it in groups of up to 12 within 40 um. Each group
+# gets a leaf buffer and a feed along the spine from a tap beside the root,
+# and the feeds are tuned with the slices' feeds.
+set root_pins [dict get $branches $register_root]
+set arrivals [register_arrivals $root_pins slow]
+set median [lindex [lsort -real [dict values $arrivals]] [expr {[dict size $arrivals] / 2}]]
+set late {}
+dict for {pin arrival} $arrivals {
+  if {$arrival > $median + 80.0} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    lappend late [list $x $y $pin [$inst findITerm [get_property $pin lib_pin_name]]]
+  }
+}
+set notch ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [[$block getDieArea] xMin] && [$box yMin] == [[$block getDieArea] yMin]} {
+    set notch $box
+  }
+}
+lassign [[$register_root getInst] getLocation] root_x root_y
+set tap [clock_buffer clkfeed_late_tap [$db findMaster BUFx12f_ASAP7_75t_L] \
+  [[[$register_root getInst] findITerm Y] getNet] $root_x $root_y]
+set late_groups {}
+set feeds {}
+set late [lsort -integer -index 0 $late]
+while {[llength $late]} {
+  lassign [lindex $late 0] seed_x seed_y
+  set ranked [lsort -integer -index 4 [lmap entry $late {
+    list {*}$entry [expr {abs([lindex $entry 0] - $seed_x) + abs([lindex $entry 1] - $seed_y)}]
+  }]]
+  set members {}
+  set rest {}
+  set box [list $seed_x $seed_y $seed_x $seed_y]
+  foreach entry $ranked {
+    lassign $entry x y pin iterm
+    lassign $box x0 y0 x1 y1
+    set grown [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    lassign $grown x0 y0 x1 y1
+    if {[llength $members] < 12 && $x1 - $x0 + $y1 - $y0 <= 40 * $dbu} {
+      lappend members [list $pin $iterm]
+      set box $grown
+    } else {
+      lappend rest [lrange $entry 0 3]
+    }
+  }
+  set late [lsort -integer -index 0 $rest]
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set route [list $root_x $root_y $root_x $y $x $y]
+  if {$notch ne "" && $root_x < [$notch xMax] && $y < [$notch yMax]} {
+    set route [list $root_x $root_y $x $root_y $x $y]
+  }
+  set name late[dict size $late_groups]
+  set master [expr {[llength $members] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set leaf [lindex [build_feed $name $tap $route $master [dict size $late_groups]] 0]
+  foreach member $members {
+    lassign $member pin iterm
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+  }
+  dict set feeds $name $leaf
+  dict set late_groups $name [lmap member $members {lindex $member 0}]
+}
+set late_pins [concat {*}[dict values $late_groups]]
+set root_pins [lmap pin $root_pins {if {$pin in $late_pins} continue; set pin}]
+dict set branches $register_root $root_pins
+
+# Remove the tree buffers left without loads
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || $output eq "NULL"
+        || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts [format "cts: %d late registers in %d groups fed from the register tree's root, %d idle tree buffers removed" \
+  [llength $late_pins] [dict size $late_groups] $removed]
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the early leaves of the register tree
+# Each leaf buffer of the tree whose registers come more than 20 ps before
+# its latest leaf gets a chain of delay buffers up to 10 ps before that
+# leaf. A count common to every load of a tree buffer is moved ahead of that
+# buffer, so that an early subtree shares one chain.
+set step 18.0
+for {set round 0} {$round < 2} {incr round} {
+  set leaves {}
+  dict for {pin arrival} [register_arrivals $root_pins slow] {
+    set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      dict lappend leaves $driver $arrival
+    }
+  }
+  set before [dict map {leaf times} $leaves {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set latest [tcl::mathfunc::max {*}[dict values $before]]
+  set wanted {}
+  dict for {leaf mean} $before {
+    set count [expr {int(round(($latest - 10.0 - $mean) / $step))}]
+    if {$mean < $latest - 20.0 && $count > 0} {
+      dict set wanted $leaf $count
+    }
+  }
+  if {[dict size $wanted] == 0} {
+    break
+  }
+  set counts $wanted
+  set moved 1
+  while {$moved} {
+    set moved 0
+    dict for {inst count} $counts {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$driver getNet] getITerms] {
+        if {$iterm ne $driver} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      set least [tcl::mathfunc::min {*}[lmap load $loads {
+        expr {[dict exists $counts $load] ? [dict get $counts $load] : 0}
+      }]]
+      if {$least > 0} {
+        dict incr counts [$driver getInst] $least
+        foreach load $loads {
+          dict incr counts $load [expr {-$least}]
+          if {[dict get $counts $load] == 0} {
+            dict unset counts $load
+          }
+        }
+        set moved 1
+        break
+      }
+    }
+  }
+  dict for {inst count} $counts {
+    delay_chain [$inst findITerm A] $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Measure the delay of one buffer from the leaves' shift
+  set after {}
+  dict for {pin arrival} [register_arrivals $root_pins slow] {
+    set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] getNet]
+    dict lappend after [[$net getFirstOutput] getInst] $arrival
+  }
+  set measured [lmap {leaf count} $wanted {
+    set times [dict get $after $leaf]
+    expr {([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $before $leaf]) / $count}
+  }]
+  set step [expr {max(5.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+  puts [format "cts: round %d delayed %d of %d register tree leaves by %d buffers at %d points, %.1f ps each at slow" \
+    $round [dict size $wanted] [dict size $leaves] [tcl::mathop::+ {*}[dict values $counts]] [dict size $counts] $step]
+}
+set arrivals [dict values [register_arrivals $root_pins slow]]
+puts [format "cts: register tree from %.1f to %.1f ps at slow, without its late registers" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Delay each branch to the latest branch
+set step 15.0
+for {set round 0} {$round < 3} {incr round} {
+  set before [branch_means slow]
+  set target [tcl::mathfunc::max {*}[dict values $before]]
+  set added {}
+  dict for {head mean} $before {
+    set count [expr {int(round(($target - $mean) / $step))}]
+    if {$count > 0} {
+      delay_chain $head $count
+      dict set added $head $count
+    }
+  }
+  if {[dict size $added] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [branch_means slow]
+  set measured {}
+  dict for {head count} $added {
+    lappend measured [expr {([dict get $after $head] - [dict get $before $head]) / $count}]
+  }
+  set step [expr {max(5.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+  puts [format "cts: round %d delayed %d of %d branches by %d buffers, %.1f ps each at slow" $round \
+    [dict size $added] [dict size $branches] [tcl::mathop::+ {*}[dict values $added]] $step]
+}
+set means [dict values [branch_means slow]]
+puts [format "cts: branch means from %.1f to %.1f ps at slow" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+
+# Build a feed from the clock port to each slice
+# The feed runs up the vertical notch edge and along the slice's spine, with
+# a buffer every 120 um, and ends in a strong buffer beside the clk pin. A
+# view written before the slice's tree was built gives its clk pin the whole
+# unbuffered clock net as load, so that buffer is then the largest there is.
+# Feeds share their route up to the arm, so each feed's buffers stand 4 um
+# further along it than the previous feed's, starting 6 um from the port.
+# Stacked, eight first buffers drew their current from the ends of the same
+# few rails at the notch edge (5.5% of drop in run T8).
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set feed_index 0
+foreach pin $slices {
+  set inst [$pin getInst]
+  set name [$inst getName]
+  set box [$inst getBBox]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {[[$inst getMaster] getName] eq "rlq_slice_n"} {
+    set approach_x $pin_x
+    set approach_y [expr {[$box yMin] - 3 * $dbu}]
+    set route [list $port_x $port_y $port_x $approach_y $approach_x $approach_y]
+  } else {
+    set approach_x [expr {[$box xMin] - 3 * $dbu}]
+    set approach_y $pin_y
+    set route [list $port_x $port_y $approach_x $port_y $approach_x $approach_y]
+  }
+  set load [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/clk] 0] capacitance]
+  set master [expr {$load > 100.0 ? "BUFx24_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
+  lassign [build_feed $name $clock_net $route $master $feed_index] last count
+  incr feed_index
+  $pin connect [[$last findITerm Y] getNet]
+  dict set feeds $name $last
+  puts [format "cts: %s fed by %d buffers over %.0f um, %.0f fF at its clk pin" $name $count \
+    [expr {(abs($approach_x - $port_x) + abs($approach_y - $port_y)) / double($dbu)}] $load]
+}
+
+# Legalize the feeds
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the register tree if a feed cannot be early enough
+# A slice farther away than its insertion delay allows becomes the latest
+# sink, so the register tree follows it through a chain at its root.
+set step 15.0
+set late [tcl::mathfunc::max {*}[dict values [feed_lateness slow]]]
+if {$late > 0.0} {
+  set count [expr {int(ceil($late / $step))}]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkfeed_* [[$iterm getInst] getName]]} {
+      delay_chain $iterm $count
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: register tree delayed by %d buffers, since a slice came %.1f ps late" $count $late]
+}
+
+# Delay each feed to its target
+# Delay buffers ahead of the feed's last buffer make up the difference. The
+# first round adds at most four to each feed to measure the delay of one on
+# that feed at both corners. It differs between feeds, and an average over
+# the slices and late groups left three slices 22 to 29 ps late.
+# The next rounds add the count that leaves the smaller error of the two
+# corners, since the buffers scale less with the corner than the register
+# tree does.
+set step_slow [dict map {name last} $feeds {expr {15.0}}]
+set step_fast [dict map {name last} $feeds {expr {10.0}}]
+for {set round 0} {$round < 4} {incr round} {
+  set added {}
+  set before_slow [feed_lateness slow]
+  set before_fast [feed_lateness fast]
+  dict for {name lateness} $before_slow {
+    set slow [dict get $step_slow $name]
+    set fast [dict get $step_fast $name]
+    set early_fast [expr {-[dict get $before_fast $name]}]
+    set best 0
+    set best_error [expr {max(abs($lateness), abs($early_fast))}]
+    for {set count 1} {$count * $slow < 2 * max(-$lateness, 0) + $slow} {incr count} {
+      set error [expr {max(abs($lateness + $count * $slow), abs($count * $fast - $early_fast))}]
+      if {$error < $best_error} {
+        set best $count
+        set best_error $error
+      }
+    }
+    if {$round == 0} {
+      set best [expr {min($best, 4)}]
+    }
+    if {$best > 0} {
+      delay_chain [[dict get $feeds $name] findITerm A] $best
+      dict set added $name $best
+    }
+  }
+  if {[dict size $added] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Measure the delay of one buffer on each feed from this round's additions
+  set after_slow [feed_lateness slow]
+  set after_fast [feed_lateness fast]
+  dict for {name count} $added {
+    dict set step_slow $name [expr {max(5.0, ([dict get $after_slow $name] - [dict get $before_slow $name]) / $count)}]
+    dict set step_fast $name [expr {max(3.0, ([dict get $after_fast $name] - [dict get $before_fast $name]) / $count)}]
+  }
+  set measured_slow [lmap name [dict keys $added] {dict get $step_slow $name}]
+  set measured_fast [lmap name [dict keys $added] {dict get $step_fast $name}]
+  puts [format "cts: round %d added %d delay buffers, %.1f to %.1f ps each at slow and %.1f to %.1f ps at fast" \
+    $round [tcl::mathop::+ {*}[dict values $added]] [tcl::mathfunc::min {*}$measured_slow] \
+    [tcl::mathfunc::max {*}$measured_slow] [tcl::mathfunc::min {*}$measured_fast] [tcl::mathfunc::max {*}$measured_fast]]
+}
+
+# report the balance
+foreach corner {slow fast} {
+  puts [format "cts: mean register clock arrival %.1f ps at %s" [mean_clock_arrival clk $corner] $corner]
+  set arrivals [dict values [register_arrivals $register_pins $corner]]
+  puts [format "cts: register clock arrival from %.1f to %.1f ps at %s" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] $corner]
+  dict for {name lateness} [feed_lateness $corner] {
+    if {[dict exists $late_groups $name]} {
+      puts [format "cts: %s registers at %.1f ps at %s, %.1f ps from the mean" $name [feed_arrival $name $corner] \
+        $corner $lateness]
+    } else {
+      puts [format "cts: %s clk at %.1f ps at %s, %.1f ps from its target" $name [slice_arrival $name $corner] \
+        $corner $lateness]
+    }
+  }
+}
 
 # Read the constraints again, now that the port budgets can follow the
 # registers' mean clock arrival

@@ -19,8 +19,3 @@ export SLICE_ECO_THREADS = 4
 export SLICE_ECO_ROUTE_THREADS = 6
 export SLICE_ECO_ROUTE_ITERATIONS = 8
 export SLICE_ECO_REROUTE_ROUNDS = 3
-
-# The north variant routes every net again from the guides. Its incremental
-# route stopped with DRT-1231 at a register pin whose access point a new
-# delay cell beside it had taken, on a net that the ECO had not touched.
-export SLICE_ECO_ROUTE_ALL = $(if $(filter n,$(SLICE_VARIANT)),1,0)

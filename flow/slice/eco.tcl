@@ -301,15 +301,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the wires off every signal net where the variant asks for a full
-# route from the guides.
-if {$::env(SLICE_ECO_ROUTE_ALL)} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
+# Take the wires off the touched nets and queue them for global routing.
 set unwired 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

@@ -7,7 +7,8 @@ part of the plan and the interface specification. Findings R1 to R10 and M1 to
 M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
-the same way. L7 to L9 were found by the top's first run to GDS.
+the same way. L7 to L9 were found by the top's first run to GDS, and L10 to
+L18 by the first full sign-off of every level.
 
 The last column names what shows the fix: a testbench run, one of the two
 protocol models (the tag life-cycle model and the pipeline model), the
@@ -277,10 +278,14 @@ project's scripts.
        buffers crowd. The top's detailed route leaves 254 of its 361
        violations in a 2 x 3 um spot there.
      - serious
-     - Both pin rows now end 10 um short of the corner. A placement
+     - Both pin rows now end 10 um short of the corner. A hard placement
        keep-out in the corner was tried and dropped, because the rows run
-       through it and their taps then stand in the blockage.
-     - runs T8, T10
+       through it and their taps then stand in the blockage. T10 still left
+       371 of 627 violations there, under an M7 pair whose stacks stood over
+       the corner. That pair is gone, and a 30% partial blockage within 6 um
+       of the corner spreads the junction's cells during global placement
+       and is taken off before legalization.
+     - runs T8, T10, T11
    * - L8
      - The spine's M7 straps stand 21.6 um apart, and rows begin at the
        notch edges with no strap near them. The top's static drop reaches
@@ -305,3 +310,99 @@ project's scripts.
        and pin places still follow the slice's utilization and placement,
        so a rerun of a slice from its floorplan needs a new top.
      - runs T8, B5, B6, T10, ``scripts/flat_timing.sh``
+   * - L10
+     - Both workloads draw the same 1.6 mW of clock, clock gates and
+       leakage on a slice, about 1.0 mW of it in the group counters' 384
+       per-group gates and their tree, which are clocked every cycle. The
+       virus then reaches 1.174 times the sustained power on the north slice
+       against 1.3 (run W3).
+     - serious
+     - The counter array is gated in two levels. A gate per warp opens only
+       in a cycle that touches one of the warp's groups, and the per-group
+       gates hang below it, so an idle group draws no clock beyond its
+       warp's gate.
+     - the bench, mutants and coverage of the slice, runs W4 and W5
+   * - L11
+     - The power virus offers each slice a load about once in 32 cycles, so
+       the increment port, the completion queue and the wake port are idle
+       most of the time, and the ratio was measured on one slice in place
+       of the top's, where the slice's share of returns differs between the
+       workloads (230 against 200 in W3).
+     - serious
+     - The virus offers a load on every slice in every cycle that its issue
+       port is ready, four-line loads as the request port allows and loads
+       without lanes between them, and fails on a ready port left idle. The
+       ratio is taken on the whole block with every netlist in place.
+     - ``+test=virus``, ``scripts/power_ratio_block.sh``, runs W4 and W5
+   * - L12
+     - The slice's hold loop at global route searched for paths with its
+       margin in seconds where the search takes picoseconds, so its 5 ps
+       margin was zero, and extraction then took the last picoseconds of
+       hold slack.
+     - minor
+     - The search takes the margin in picoseconds, and the path's slack,
+       which comes back in seconds, is compared with it in seconds.
+     - the slice's global-route log (delay cells added), the next slice run
+   * - L13
+     - The repair constraints give the macros' clock pins a hold
+       uncertainty of 16 ps. An uncertainty on a pin replaces the clock's
+       for both checks, so every flow stage timed the macro inputs with no
+       setup uncertainty, 28 ps better than sign-off (B6: +1.9 ps in the
+       flow, -14.5 ps at sign-off).
+     - serious
+     - The repair constraints give those pins the clock's 28 ps of setup
+       uncertainty beside their 16 ps of hold.
+     - a path to a macro input read with the repair constraints (28 ps
+       setup, 16 ps hold), the next slice run
+   * - L14
+     - The north slice's incremental ECO route stopped on DRT-1231 at a
+       register's scan input. The net kept its earlier wire, stored as two
+       M2 pieces that meet on the pin, and the router's box whose edge fell
+       on that point claimed the pin without holding any of its access
+       points. The north variant then rerouted every net from the guides
+       (B8).
+     - serious
+     - Before each detailed route of the ECO, nets split on one of their
+       own pins lose their wires and are routed again from fresh guides.
+       Both variants run the same ECO steps. The repaired slack is still
+       lost between the repair's estimate and the routed wires (-30.8 ps
+       setup in the flow), which the next ECO must cover.
+     - the ECO record's north incremental route (0 violations), run B9
+   * - L15
+     - The top's tree was balanced to a slice view written from a database
+       before detailed routing, so the east slices' registers were clocked
+       94 to 130 ps after the top's (T8).
+     - serious
+     - The top's make targets build each slice to its final database and
+       write its views from it, and refuse views that are older than the
+       final database beside them.
+     - the ``slice-views`` target (refuses B5's views), runs T9 to T11,
+       ``scripts/flat_timing.sh``
+   * - L16
+     - The drop pulses of ``u_slice_0`` crossed the die to the register
+       block in one cycle (-137.1 ps in T8).
+     - serious
+     - Each slice's drop pulses are registered in the spine beside it, and
+       the register block counts them a cycle later. The interface states
+       the lag.
+     - ``+test=regs``, run T11
+   * - L17
+     - Sparse registers of the register tree out along the north spine (the
+       slices' reset registers, BIST fail registers, request buffer control)
+       were clocked 100 to 240 ps after the top's mean, through long wires
+       that repair buffered after the tree was built, so the reset of
+       ``u_slice_0`` missed setup by 43 ps (T10).
+     - serious
+     - Each slice's reset register goes with its spine registers, and the
+       clock tree stage gives the remaining late registers feeds of their
+       own.
+     - runs T10, T11
+   * - L18
+     - The top's stream-out merged each slice layout into the top's by cell
+       name. Vias that the slices and the top name alike, from their cut
+       arrays, took the shapes of both, so the top's M5 pads in the east
+       port strip streamed as crosses (2,952 M5.AUX.3 markers in T8).
+     - serious
+     - Each slice's via and fill cells are renamed with the slice's name
+       before the merge.
+     - T8's DEF streamed again (rectangular pads), run T11's sign-off

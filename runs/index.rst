@@ -315,6 +315,24 @@ each run gives the tool's own lines, the cause and what followed.
      - n/a
      - n/a
      - ratio 1.701 (top 1.593, slices 1.826)
+   * - B9
+     - ``rlq_slice-n`` and ``rlq_slice-e`` with the gated counters
+     - north detailed route (0 violations), east global route
+     - -18.1 (north), -33.7 (east), global route
+     - -0.14, -2.06
+     - -3.8, -18.1 (FF)
+     - 0
+     - 0 (north)
+     - not recorded
+   * - T11
+     - ``rlq_top`` on the views of B8 and B7, corner thinned out
+     - final database (ten router iterations)
+     - -137.0 (extracted), -23.2 (global route)
+     - -21.96
+     - -10.7 (SS), -22.7 (FF)
+     - 0
+     - 157
+     - 153,600 with the slices
 
 Records:
 
@@ -335,3 +353,5 @@ Records:
 * G1 to G5: `Top grid for the bump sources <top-grid-second.rst>`_
 * N1, N2: `Scan and memory BIST on the final netlists <netlist-sims.rst>`_
 * W4, W5: `Virus to sustained power on the whole block <power-ratio-block.rst>`_
+* B9: `Slices with the gated counters <slice-third-pass.rst>`_
+* T11: `Top with the notch corner thinned out <top-routed-third.rst>`_

@@ -20,55 +20,60 @@ spots). Runs and their records are in `runs/`.
 
 ## Status
 
-The east slice is signed off: its full `signoff run` (B7, a metal ECO on the
-routed slice of B6) ends in `SIGNOFF PASS`. The north slice (B8, the same
-ECO with a full reroute) and the top are not signed off. RTL freeze is
-declared in the plan, at the commit that added the top's request buffers
-and link pin registers. Every level has a routed database and GDS from the
-committed scripts, and the full `signoff run` of each is recorded in
-`runs/signoff.csv`. The north slice FAILS on one routing marker with slack
-open (B8). The top's last full run (T8) FAILS with 19 checks passed. A new
-top grid brings the drop to 0.93% and 1.37% on T8's database (G5), and the
-top built on it (T10) was still in detailed route when this status was
-written, with its violations gathered around the notch's inner corner.
-Every miss is listed with its figure in `signoff/pending`. Each figure below
-names the run that made it, and figures that rest on the typical-only SRAM
-views are estimates.
+No level of the current design is signed off. The counter array's two-level
+clock gating (review row L10) and the spine's drop registers (L16) changed
+the RTL after the slices of B7 and B8 and the top of T8 were built, so their
+sign-off runs in `runs/signoff.csv` stand for the earlier RTL: the east slice
+passed (B7), the north slice failed on slack and one router marker (B8), and
+the top failed with 19 checks passed (T8). RTL freeze was declared in the
+plan at the commit that added the top's request buffers and link pin
+registers, and the two later changes came with their review rows.
+
+Both slice variants are being rebuilt on the current RTL (B9): both have
+reached global route, and the north slice's detailed route ended with no
+violation. Their ECO, sign-off and views are still to run, and the top must
+then be built on B9's views. The top's trial run T11, on B7's and B8's views,
+routed to 157 violations after ten iterations, 20 of them at the notch's
+inner corner (T10 had 370 there after six), with setup at -137 ps on the
+long spine paths at SS after extraction. Every miss is listed with its figure
+in `signoff/pending`. Each figure below names the run that made it, and
+figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained returns per cycle | at least 2.0 | 2.0, and 2.0 with every credit used at the contract's latest | bench `+test=sustained` |
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
-| Slice setup at SS, 943 ps, every mode | no negative slack | east +5.1 ps (B7), north -28.9 ps (B8), sign-off, routed | B7, B8 |
+| Slice setup at SS, 943 ps, every mode | no negative slack | east +5.1 ps (B7), north -28.9 ps (B8), sign-off, routed; B9 at global route -18.1 ps (north) and -33.7 ps (east) | B7, B8, B9 |
 | Slice hold at FF and SS, every mode | no negative slack | east +2.6 ps (B7), north -10.8 ps (B8) at FF, sign-off, routed | B7, B8 |
-| Top setup at SS, 943 ps | no negative slack | -137 ps in sign-off with the slice views, -141 ps flat | T8 |
-| Top hold at SS and FF | no negative slack | -79 ps (SS) and -70 ps (FF) in sign-off, -84 and -74 ps flat; -632 ps in shift | T8 |
+| Top setup at SS, 943 ps | no negative slack | -137.0 ps after extraction (E2 register of `u_slice_4`, north arm merge), -23.2 ps at global route | T11 |
+| Top hold at SS and FF | no negative slack | -10.7 ps (SS) and -22.7 ps (FF) after extraction; -43.5 ps in shift | T11 |
 | Clock pin slew at TT | at most 60 ps | east 35.4 ps (B7), north 56.2 ps (B8) | B7, B8 |
 | SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
 | Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
+| Slice outline | 18,000 to 18,450 um2 | 18,333 um2 (135.401 um square) | B9 |
 | Channels between slices | at most 12 um | 4.1 (north) and 5.4 um (east) | T8 |
 | Static IR drop, slice share | 0.6% per rail at virus power | east 0.44% (B7), north 0.49% (B8) | B7, B8 |
-| Static IR drop, top share | 1.8% per rail at virus power | VDD 0.93%, VSS 1.37% with the committed grid on T8's database; T8 as routed 5.54% and 5.76% | G5, T8 |
-| Virus to sustained power | at least 1.3 | 1.174 (north, W3), 1.241 (east, B6) | W3, B6 |
+| Static IR drop, top share | 1.8% per rail at virus power | VDD 0.93%, VSS 1.37% with the committed grid on T8's database | G5 |
+| Static IR drop, flat top with the slices | at most 3% per rail at 1.25 times virus power | not yet measured on a routed top with the committed grid (`scripts/ir_total.py`) | none |
+| Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), north has one router marker left | B7, B8 |
-| Top routing violations | none | 361 after ten router iterations, 254 of them at the notch's inner corner | T8 |
-| Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,148 synthesized cells at freeze) | S1, B5 |
+| Top routing violations | none | 157 after ten router iterations, 114 of them at the north edge's SM pins and 20 at the notch's inner corner | T11 |
+| Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make
-model`), the full RTL with 80 macros and memory BIST, frozen after the
-changes that the layout runs called for, the self-checking bench with twelve
-runs passing at every level and the mutant and coverage bars met in CI,
-constraints by mode at both levels, both slice variants and the top through
-clock tree, routing, fill and GDS with their hand-off views, the slices
-within their IR share, and the gate-level bench (memory BIST included) on
-the final netlists of every level.
+model`), the full RTL with 80 macros and memory BIST, the self-checking
+bench with twelve runs passing at every level and the mutant and coverage
+bars met in CI, constraints by mode at both levels, the power virus at the
+specification's issue rate with its ratio on the whole block (W5), scan
+shift and capture and memory BIST on the final netlists of every level (N1,
+N2), and the hand-off views of every level from the final databases.
 
-Open, each with its figure in `signoff/pending`: the top's routing around
-the notch's inner corner, where the new grid's denser spine stacks now meet
-the junction's cells, its IR drop as routed, slew, setup and hold, flat
-timing across the levels, the north slice's setup, hold and one routing
-marker, and the power ratio.
+Open, each with its figure in `signoff/pending`: the slices of B9 through
+ECO and sign-off, the top built on them with the late-register feeds of
+row L17, the top's setup on the long spine paths after extraction, its
+routing at the north edge's SM pins, its IR drop as routed, slew, DRC and
+LVS, flat timing across the levels, and the IR drop of the flat top.
 
 ## Tools
 
@@ -91,6 +96,8 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bench`, `make mutants`, `make early` | `signoff run` on the sources, the mutants and the constraints of every level |
 | `make coverage` | line and branch coverage of all bench runs at every level |
 | `make signoff` | every level rebuilt to GDS, the full `signoff run` of each and the project's own checks (hours) |
+| `make check-power`, `make virus-activity` | the virus-to-sustained ratio on the whole block, and the block's virus dump, from the final netlists |
+| `make check-ir-total` | the top's drop plus the worst slice's drop per rail at 1.25 times the virus power, against 3% |
 | `make cases` | each own check run on its kept bad input, where it must fail |
 | `make ci` | everything that CI runs |
 

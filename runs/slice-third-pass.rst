@@ -40,9 +40,19 @@ threads beside the top's route, in 2 h 19 min with a peak of 13.5 GB::
     route: 0 routing violations after 0 antenna rounds
     [INFO ANT-0002] Found 0 net violations.
 
-Its ECO (repair on the extracted route, the incremental detailed route of
-the changed nets and the threshold swaps) was started after the route and
-had not finished when this record was written.
+On the extracted route the north slice starts its ECO at setup -26.8 ps and
+hold -9.1 ps at FF. The repair session then reports::
+
+    eco: before repair: setup WNS -26.8 ps TNS -997.4 ps at slow, hold WNS 12.5 ps at slow and -9.1 ps at fast
+    eco: after the second setup repair: setup WNS 1.7 ps TNS 0.0 ps at slow
+    eco: after hold repair: setup WNS 1.7 ps TNS 0.0 ps at slow, hold WNS 8.4 ps at slow and 5.5 ps at fast, 3563 hold buffers
+    eco: 2887 nets to route in detail, each with guides
+    eco: wires taken off 1 nets split on a pin
+
+Setup ends 8.3 ps short of the repair's 10 ps margin, which the routed
+wires of B8 took back and more. The incremental detailed route of the
+changed nets was running when this record was written, and the threshold
+swaps, sign-off and views have not run.
 
 The east variant's detailed route was stopped in its first iteration to keep
 memory for the top's route (T11) and has not been run again. Neither variant

@@ -70,6 +70,33 @@ carries the M2 to M7 stacks of every M7 strap there, whose M5 pads sit in
 the pins' access. T8 had its violations elsewhere and did not show this,
 since its pins and straps met the edge at other places.
 
+IR drop as routed
+-----------------
+
+The sign-off's IR check alone (``signoff run --only ir``, with a copy of the
+top's configuration that names T11's database and the views of B8 and B7)
+gives the first drop of a routed top on the committed grid::
+
+    drop/VSS pass 1.3707 % (at most 1.8), 9.59 mV at u_slice_4 (487.809, 70.713)
+    drop/VDD pass 1.39 % (at most 1.8), 9.73 mV at u_slice_2 (348.705, 680.217)
+
+G5 had estimated VDD 0.93% and VSS 1.37% on T8's database. The worst points
+are the slices' feed points, where each slice draws its own run's power.
+With the slices' own drops of B8 and B7, ``scripts/ir_total.py`` gives the
+flat top::
+
+    ir-total: VDD top 1.390% + rlq_slice-n 0.494% = 1.884% at the virus power, 2.356% at 1.25 times
+    ir-total: VSS top 1.371% + rlq_slice-e 0.435% = 1.806% at the virus power, 2.258% at 1.25 times
+    ir-total: PASS both rails within 3.0%
+
+.. image:: img/top_t11_ir_vdd.png
+   :width: 360
+   :alt: VDD drop of T11, worst 1.390% at u_slice_2
+
+.. image:: img/top_t11_ir_vss.png
+   :width: 360
+   :alt: VSS drop of T11, worst 1.371% at u_slice_4
+
 What is open
 ------------
 

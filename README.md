@@ -53,8 +53,8 @@ figures that rest on the typical-only SRAM views are estimates.
 | Slice outline | 18,000 to 18,450 um2 | 18,333 um2 (135.401 um square) | B9 |
 | Channels between slices | at most 12 um | 4.1 (north) and 5.4 um (east) | T8 |
 | Static IR drop, slice share | 0.6% per rail at virus power | east 0.44% (B7), north 0.49% (B8) | B7, B8 |
-| Static IR drop, top share | 1.8% per rail at virus power | VDD 0.93%, VSS 1.37% with the committed grid on T8's database | G5 |
-| Static IR drop, flat top with the slices | at most 3% per rail at 1.25 times virus power | not yet measured on a routed top with the committed grid (`scripts/ir_total.py`) | none |
+| Static IR drop, top share | 1.8% per rail at virus power | VDD 1.39%, VSS 1.37% as routed on the committed grid | T11 |
+| Static IR drop, flat top with the slices | at most 3% per rail at 1.25 times virus power | VDD 2.356%, VSS 2.258% (`scripts/ir_total.py`, top plus worst slice) | T11, B8, B7 |
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), north has one router marker left | B7, B8 |
@@ -72,8 +72,10 @@ N2), and the hand-off views of every level from the final databases.
 Open, each with its figure in `signoff/pending`: the slices of B9 through
 ECO and sign-off, the top built on them with the late-register feeds of
 row L17, the top's setup on the long spine paths after extraction, its
-routing at the north edge's SM pins, its IR drop as routed, slew, DRC and
-LVS, flat timing across the levels, and the IR drop of the flat top.
+routing at the north edge's SM pins, slew, DRC and LVS, and flat timing
+across the levels. The IR drop as routed (T11) is within the top's share and,
+with the slices' own drops, within 3% on the flat top, and must be measured
+again on the final runs.
 
 ## Tools
 

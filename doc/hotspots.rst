@@ -193,7 +193,8 @@ Routing
      - T11
      - 371 of 627 violations in the corner's 20 um tile, where the pair's
        stacks took the M2 to M4 tracks under the junction's densest cells
-     - Pending
+     - 20 of 157 violations within 6 um of the corner after ten iterations,
+       against 370 of 627 after six (together with the next row)
    * - Partial placement blockages of 30% density within 6 um of the
        corner, above and beside it
      - Top, notch inner corner
@@ -202,7 +203,7 @@ Routing
      - T11
      - Within 5 um of the corner, 44% of the row area above it and 22%
        beside it taken, about sixty cells in the 2 x 3 um spot
-     - Pending
+     - Within 6 um, 24% above and 14% beside after global placement
 
 The slice's first detailed routes spent their violations beside the cell
 pins on M2 while global routing showed no overflow, which placed the cause in
@@ -220,12 +221,18 @@ a column of stacks blocks the M2 and M3 access of the cells under it. The
 newest flow therefore thins the corner in two ways, with fewer stacks and
 fewer cells. A hard placement keep-out in the corner was tried and dropped
 before, because the rows run through it and their taps then stand in the
-blockage (design review, row L7). Both changes wait for the next top run
-(T11), which has no record yet.
+blockage (design review, row L7). With both changes, T11 left 20 violations
+within 6 um of the corner after ten iterations, against T10's 370 after six.
+The violations that remain gather instead along the north edge, between the
+SM port wires on M5 and the M5 pads of the last row's VSS stacks (114 of
+157).
 
 The grid's DRC fix has been checked on four windows only. The sign-off DRC of
-the committed grid has not run, and the 2,952 'M5 may not bend' markers at the
-east edge's port pins of T8 are not addressed by any change here.
+the committed grid has not run. The 2,952 'M5 may not bend' markers of T8 at
+the east strip came from the stream-out, which merged the slices' via cells
+into the top's by name, so that a top pad of 82 nm and a slice enclosure of
+120 nm made a cross. The stream-out now renames each slice's via cells, and
+T8's DEF streamed again gives rectangular pads there (review row L18).
 
 Timing and clock
 ----------------
@@ -314,7 +321,9 @@ Timing and clock
      - Reset of ``u_slice_0`` -42.9 ps at global route, the reset
        registers up to 150 um from their slices and clocked up to 200 ps
        late
-     - Pending
+     - Placed beside their slices, but T11's tree, which predates the
+       late-register feeds, still clocks ``slice_rst_n[1]`` at 981 ps
+       against a mean of 750 ps at SS
 
 The slice's leaf buffers had stood 30 to 64 um from their registers (B3).
 The entry gates are clocked about 150 ps ahead of the return registers that
@@ -338,11 +347,9 @@ against 0.32 ns on 444 pins. Its effect has not been measured either.
 Not yet confirmed
 -----------------
 
-* The top's drop with the committed grid on a routed top, and the drop at
-  the staggered feeds.
-* The top's routing at the notch's inner corner with the corner pair left
-  out and the 30% blockage, and the reset and drop register placement
-  (T11, pending).
+* The top's drop with the committed grid was measured on T11 (VDD 1.39%,
+  VSS 1.37%), a trial on the earlier slice views, and must be measured
+  again on the final top.
 * Sign-off DRC of the committed grid.
 * The top's clock pin slew, scan output drive and slew after the trunk leaf
   buffers, scan output buffers and slew margin.

@@ -28,6 +28,14 @@ global_route -start_incremental
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# Read the constraints again, so that the port budgets count from the clock
+# arrivals on the extracted wires. Read before the extraction, they counted
+# from the placement estimate's arrivals, and B9's north ECO met SM input
+# hold there (+5.5 ps at FF) that the extracted wires then missed by
+# 19.6 ps.
+read_sdc $::env(SLICE_REPAIR_SDC)
+set_propagated_clock [all_clocks]
 report_stage "eco: before repair"
 
 # List the pins of each signal net, to find the nets that repair changes.

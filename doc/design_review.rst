@@ -7,8 +7,9 @@ part of the plan and the interface specification. Findings R1 to R10 and M1 to
 M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
-the same way. L7 to L9 were found by the top's first run to GDS, and L10 to
-L18 by the first full sign-off of every level.
+the same way. L7 to L9 were found by the top's first run to GDS, L10 to
+L18 by the first full sign-off of every level, and L19 to L21 by the runs
+that followed it.
 
 The last column names what shows the fix: a testbench run, one of the two
 protocol models (the tag life-cycle model and the pipeline model), the
@@ -406,3 +407,30 @@ project's scripts.
      - Each slice's via and fill cells are renamed with the slice's name
        before the merge.
      - T8's DEF streamed again (rectangular pads), run T11's sign-off
+   * - L19
+     - The slice ECO read its constraints before any parasitics, so the port
+       budgets counted from a reference register's clock arrival without
+       wires (175.9 ps at FF against 153.6 ps extracted). The repair met SM
+       input hold by +5.5 ps that the routed database missed by 19.6 ps (B9).
+     - serious
+     - The ECO reads the constraints again after the extracted parasitics,
+       as the threshold swaps already did.
+     - run B9 (north ECO, second pass)
+   * - L20
+     - Every M7 strap that reaches the north edge drops a stack to each rail
+       of the SM port strip, and the top rail's M5 pads left no access to an
+       SM pin within 0.3 um of the strap, which gave 114 of 157 routing
+       violations (T11).
+     - serious
+     - The power grid stage moves each such pin to the nearest free M5
+       track (355 of 1,624 pins), and its port buffer follows it.
+     - run T12a (global route)
+   * - L21
+     - The extractor holds a straight wire as one resistor with its coupling
+       capacitance on one node. A 153 um M3 spine net routed at 112 ps of
+       wire delay against an estimate of 56 ps, and the top fell from
+       -23.2 ps at global route to -137.0 ps extracted (T11).
+     - serious
+     - The top's repair cuts nets to 80 um at placement, after the tree and
+       at global route.
+     - run T12a

@@ -225,7 +225,11 @@ blockage (design review, row L7). With both changes, T11 left 20 violations
 within 6 um of the corner after ten iterations, against T10's 370 after six.
 The violations that remain gather instead along the north edge, between the
 SM port wires on M5 and the M5 pads of the last row's VSS stacks (114 of
-157).
+157). Every one of the 114 lies within 0.3 um of an M7 strap that reaches the
+edge. The power grid stage now moves each SM pin within 0.3 um of such a
+strap to the nearest free M5 track, 355 of the 1,624 north pins in T12a,
+and its port buffer follows it at placement. T12a has been through global
+route only, so the move is not yet confirmed by a detailed route.
 
 The grid's DRC fix has been checked on four windows only. The sign-off DRC of
 the committed grid has not run. The 2,952 'M5 may not bend' markers of T8 at

@@ -50,11 +50,75 @@ hold -9.1 ps at FF. The repair session then reports::
     eco: wires taken off 1 nets split on a pin
 
 Setup ends 8.3 ps short of the repair's 10 ps margin, which the routed
-wires of B8 took back and more. The incremental detailed route of the
-changed nets was running when this record was written, and the threshold
-swaps, sign-off and views have not run.
+wires of B8 took back and more.
 
 The east variant's detailed route was stopped in its first iteration to keep
 memory for the top's route (T11) and has not been run again. Neither variant
 has been through the ECO, sign-off or views yet, so B9 has no sign-off
 figures, and the top is not yet built on it.
+
+North ECO, first pass
+---------------------
+
+The incremental route of the 2,887 changed nets ended clean in 106 minutes
+(``eco: 0 routing violations after the first route``). The threshold swaps
+then read the ECO's own extraction::
+
+    eco: routed: setup WNS 1.7 ps TNS 0.0 ps at slow, hold WNS 5.6 ps at slow and -19.6 ps at fast
+    eco: after setup swaps: setup WNS 5.4 ps TNS 0.0 ps at slow
+    eco:   -19.6 ps at u_slice.u_issue.sm_iss_ready$_SDFF_PN0_/D
+    eco:   -13.0 ps at u_slice.u_issue.g_slot[1].addr_q[41]$_DFF_P_/D
+
+Setup held this time, but FF hold on the SM issue inputs went from +5.5 to
+-19.6 ps. The wires are not the cause. Timed on the routed database with the
+constraints read before the parasitics, as the repair had read them, hold
+is -10.8 ps, and read after them -19.6 ps. The port budgets count from the
+clock arrival of a reference register (``at_mean_arrival``), which the repair
+picked on a netlist without parasitics, 175.9 ps at FF against 153.6 ps on
+the extracted wires. The repair therefore met hold against input delays
+about 20 ps too late. It now reads the constraints again after the
+extraction, as the threshold swaps already did (review row L19). Read just
+before hold repair instead, the reference moves by 2.7 ps more, on the safe
+side.
+
+Why B8 lost its setup slack
+---------------------------
+
+B8's north repair had reported +6.7 ps and routed to -30.8 ps, B9's reported
++1.7 and routed to +0.2 ps. Sessions on copies of both databases, timing
+each view with the same constraints, put the whole loss in the nets that
+repair changes and times from the platform's placement estimate. The nets
+that keep their wires extract alike before and after the ECO route (ratio
+1.00), and the clock arrivals move by under 1 ps. Over the 20 worst routed
+paths the wire delay grows by 25.3 ps (B8) and 35.3 ps (B9) from the repair's
+view. B9 came through because its worst paths after the route (the ``rst_n``
+fanout and ``slot_tagged[0]`` into the warp gates) had 16 to 83 ps in the
+repair's view, while B8's were the counter loop, already repaired down to
+about +19 ps.
+
+Routed against estimated, over B9's 2,472 changed signal nets:
+
+========== ===== ================= ===================== ====================
+Loads      Nets  Capacitance ratio Wire delay ratio, sum Per net p50 and p90
+========== ===== ================= ===================== ====================
+1          1,306 0.96              1.14                  1.25, 1.55
+2 to 3     875   0.99              1.01                  1.40, 2.19
+4 to 7     189   1.11              1.19                  1.57, 2.31
+8 to 15    52    1.12              1.44                  1.65, 2.67
+16 or more 50    1.13              1.80                  1.78, 2.99
+========== ===== ================= ===================== ====================
+
+The worst single net is ``net7689``, a new wire buffer's net on ``rst_n``
+with 76 loads, estimated at 27.7 ps and routed at 78.9 ps. For nets of 16 or
+more loads that kept their pins, the wire before the ECO predicts the
+rerouted one within 1.2 ps (median), the estimate within 8.1 ps.
+
+Two changes to the repair were tried on copies of B9's fill database,
+without a route: estimates at 1.5 times the signal wire's resistance and 1.1
+times its capacitance, and the same with the extracted wires annotated again
+on every net whose pins are unchanged, with a forecast of the routed slack
+after legalization. On the B8 database the second view forecast -35.6 ps
+against -33.2 ps routed (mean error +3.5 ps per endpoint, p90 +10.2 ps).
+On B9 neither beat the committed repair's forecast (-4.2 against -0.7 ps),
+and both add work (3,464 and 4,177 nets to route against 2,887), so neither
+is committed. Neither was routed.

@@ -124,3 +124,44 @@ hold of -632 ps in T8 is down to -43.5 ps.
 
 The next top run needs B9's views, the clock tree of row L17, and the north
 edge's stacks kept clear of the SM pins, or those pins moved off M5.
+
+Why setup fell after extraction
+-------------------------------
+
+T11's routed database was timed again three ways with the same netlist and
+constraints (``report_checks`` in OpenROAD, slow corner):
+
+=============================== ============ ============ =====================
+Parasitics                      WNS          TNS          ``rtn_data[82]`` path
+=============================== ============ ============ =====================
+Global-route estimate (stage)   -23.2 ps     -0.08 ns     above -23.2 ps
+Placement estimate              -90.1 ps     -9.10 ns     -69.6 ps
+Extracted route (6_final.spef)  -137.0 ps    -21.96 ns    -137.0 ps
+=============================== ============ ============ =====================
+
+The clock arrivals move little between the estimate and the extraction
+(mean 798.5 against 790.8 ps, the worst register 52 ps earlier and 28 ps
+later), so the tree is not what the extraction changed. On the worst path
+one net makes most of the difference. ``net24513`` runs from ``wire24513``
+(BUFx16f) 153 um down the east spine on M3 to ``_41019_``, and its wire
+delay is 112.3 ps extracted against 55.8 ps estimated, with a slew of
+340 ps at the far pin against 168 ps. Its totals agree (5,291 ohm and
+32.2 fF extracted against 27.2 fF estimated), but the extraction holds the
+153 um run as one resistor of 4,392 ohm. Its ground capacitance is split
+between the two ends (1.77 fF each), and all of its coupling capacitance,
+25.6 fF, sits on the far node. The driver's pi model shows it::
+
+    estimate    Pi model C2=9.985 Rpi=3.369 C1=18.376, Ceff=12.539
+    extracted   Pi model C2=3.744 Rpi=4.918 C1=29.609, Ceff=5.216
+
+A uniform line's pi model puts five sixths of the capacitance at the far
+end behind about half of the resistance. With the coupling lumped at the far
+node, that node waits for the whole resistance, so the delay doubles, and the
+error grows with the square of the length. Scaling every estimated wire's resistance instead overshoots
+(1.5 times gives -216 ps and TNS -82.6 ns), so the estimate is not wrong
+across the board. The sign-off extracts with the same rules and the same
+extractor, so it reads the same delay.
+
+The top's repair therefore cuts every net to 80 um at placement, after the
+tree and at global route (``repair_design -max_wire_length 80``), where the
+lumped error is at most about 18 ps on M3.

@@ -661,7 +661,7 @@ report_stage "cts: before repair"
 # The HB delay cells are freed for hold, which then needs fewer cells than
 # with plain buffers.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_design
+repair_design -max_wire_length 80
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose

@@ -5,13 +5,29 @@ source $top_dir/layers.tcl
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set_propagated_clock [all_clocks]
 
+# Estimate the wires from the global route, but the clock nets from
+# placement on M5 as the tree was built. The global route's layers made the
+# far end of the east arm 50 to 70 ps early against the extracted route of
+# run T11, where the M5 estimate came within 20 ps, so repair chased skew
+# that the routed top does not have.
+proc estimate_wires {} {
+  estimate_parasitics -global_routing
+  est::set_parasitics_src placement
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+    }
+  }
+  est::set_parasitics_src global_routing
+}
+
 # Route globally
 # Resistance-aware layer assignment takes the most critical nets, most of
 # them long lane and spine nets, to the upper layers.
 set grt_args [list -critical_nets_percentage 10 -resistance_aware -congestion_iterations 30 -allow_congestion -verbose]
 pin_access
 global_route -congestion_report_file $build_dir/reports/congestion.rpt {*}$grt_args
-estimate_parasitics -global_routing
+estimate_wires
 report_stage "grt: before repair"
 
 # Repair slew, capacitance and fanout, then setup and hold
@@ -21,12 +37,17 @@ report_stage "grt: before repair"
 # moved. Slew is repaired with a 25% margin, because the routed top read up
 # to 0.44 ns against 0.32 on nets that global-route estimates had passed (run
 # T8).
-repair_design -slew_margin 25 -cap_margin 10
+# Nets are also cut to 80 um. The extractor makes each straight wire one
+# resistor and puts its coupling capacitance on one end. On a 153 um M3 net
+# of run T11 that was the far end, and the wire's delay came out at 112 ps
+# against the estimate's 56 ps. The error grows with the square of the length.
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt {*}$grt_args
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+estimate_wires
+# Buffer removal would undo the cuts to 80 um on the critical nets.
+repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal -verbose
 if {$::env(GRT_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 }
@@ -34,7 +55,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt {*}$grt_args
 global_connect
-estimate_parasitics -global_routing
+estimate_wires
 report_stage "grt: after repair"
 
 # Repair antennas

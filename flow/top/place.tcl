@@ -419,8 +419,9 @@ for {set chain $scan_first_chain} {$chain <= $scan_first_chain + $scan_core_chai
 global_connect
 
 # Repair slew, capacitance and fanout
+# Nets are cut to 80 um, as at global route.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 80
 detailed_placement
 
 # Repair setup

@@ -333,6 +333,24 @@ each run gives the tool's own lines, the cause and what followed.
      - 0
      - 157
      - 153,600 with the slices
+   * - T12a
+     - ``rlq_top`` on the views of B8 and B7, late-register feeds, north pins moved, nets cut to 80 um
+     - global route
+     - -27.7 (global route estimate)
+     - -0.15
+     - +4.9 (SS), +4.2 (FF)
+     - 9
+     - not run
+     - 53,578 cells
+   * - T12b
+     - T12a's tree, global route timed with the clock on M5, cuts kept through repair
+     - global route
+     - -15.9
+     - -0.13
+     - +4.8 (SS), +5.1 (FF)
+     - 5
+     - not run
+     - 53,822 cells
 
 Records:
 
@@ -355,3 +373,4 @@ Records:
 * W4, W5: `Virus to sustained power on the whole block <power-ratio-block.rst>`_
 * B9: `Slices with the gated counters <slice-third-pass.rst>`_
 * T11: `Top with the notch corner thinned out <top-routed-third.rst>`_
+* T12a, T12b: `Top trials on the late-register feeds <top-trial-t12.rst>`_

@@ -57,6 +57,17 @@ memory for the top's route (T11) and has not been run again. Neither variant
 has been through the ECO, sign-off or views yet, so B9 has no sign-off
 figures, and the top is not yet built on it.
 
+East detailed route
+-------------------
+
+The east variant's detailed route ran again from its global route and ended
+clean after eight iterations, on six threads beside the north ECO and the
+top's trial, in 2 h 44 min with a peak of 15.1 GB::
+
+    violations by iteration   11511  1793  1439  73  6  5  5  0
+    route: 0 routing violations after 0 antenna rounds
+    [INFO ANT-0002] Found 0 net violations.
+
 North ECO, first pass
 ---------------------
 

@@ -20,19 +20,21 @@ rlq_slice-n,bench_burst_returns_per_cycle,2
 rlq_slice-n,bench_burst_returns_per_cycle_slow_link,2
 rlq_slice-n,bench_returns_per_cycle,2
 rlq_slice-n,bench_returns_per_cycle_slow_link,2
+rlq_slice-n,bench_virus_line_loads_per_cycle,0.031
+rlq_slice-n,bench_virus_loads_per_cycle,0.499
 rlq_slice-n,bench_wake_latency_cycles,7
-rlq_slice-n,cell_area_um2,4164.85
-rlq_slice-n,core_area_um2,17603.4
-rlq_slice-n,die_area_um2,18222.6
+rlq_slice-n,cell_area_um2,4274.81
+rlq_slice-n,core_area_um2,17732.6
+rlq_slice-n,die_area_um2,18333.4
 rlq_slice-n,excepted_endpoints,0
 rlq_slice-n,exceptions,2
-rlq_slice-n,hold_slack_ns,-0.010789
+rlq_slice-n,hold_slack_ns,0.002297
 rlq_slice-n,period_ns,0.943
-rlq_slice-n,power_mw,72.22
-rlq_slice-n,setup_slack_ns,-0.028905
-rlq_slice-n,synth_cells,21148
-rlq_slice-n,timed_endpoints,32610
-rlq_slice-n,wire_length_um,276107
+rlq_slice-n,power_mw,72.075
+rlq_slice-n,setup_slack_ns,0.005317
+rlq_slice-n,synth_cells,21745
+rlq_slice-n,timed_endpoints,32802
+rlq_slice-n,wire_length_um,281057
 rlq_top,bench_burst_returns_per_cycle,2
 rlq_top,bench_burst_returns_per_cycle_slow_link,2
 rlq_top,bench_returns_per_cycle,2

@@ -133,3 +133,68 @@ against -33.2 ps routed (mean error +3.5 ps per endpoint, p90 +10.2 ps).
 On B9 neither beat the committed repair's forecast (-4.2 against -0.7 ps),
 and both add work (3,464 and 4,177 nets to route against 2,887), so neither
 is committed. Neither was routed.
+
+North ECO, second pass
+----------------------
+
+The north ECO ran again from the same fill database with the constraints read
+after the extraction. The repair now sees the SM input misses and meets the
+10 ps setup margin::
+
+    eco: after setup repair: setup WNS 10.0 ps TNS 0.0 ps at slow
+    eco: after hold repair: setup WNS 10.0 ps TNS 0.0 ps at slow, hold WNS 10.2 ps at slow and -2.5 ps at fast, 3637 hold buffers
+    eco:   -2.5 ps at u_slice.u_issue.sm_iss_ready$_SDFF_PN0_/D
+    eco: 2197 nets to route in detail, each with guides
+
+The incremental route ended clean in 97 minutes. On its extraction setup
+lost 23.3 ps, the estimate bias described above, and the threshold swaps
+took it back::
+
+    eco: routed: setup WNS -13.3 ps TNS -50.3 ps at slow, hold WNS 6.9 ps at slow and 0.7 ps at fast
+    eco: after setup swaps: setup WNS 5.0 ps TNS 0.0 ps at slow
+    func slow: setup WNS 5.0 ps TNS 0.0 ps, hold WNS 6.9 ps TNS 0.0 ps
+    func fast: setup WNS 189.4 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps
+    shift slow: setup WNS 9062.3 ps TNS 0.0 ps, hold WNS 24.6 ps TNS 0.0 ps
+
+================================ ================== ==================
+North ECO                        First pass         Second pass
+================================ ================== ==================
+Repair, setup and FF hold        +1.7, +5.5 ps      +10.0, -2.5 ps
+Nets routed in detail            2,887              2,197
+Routed, setup and FF hold        +1.7, -19.6 ps     -13.3, +0.7 ps
+After the swaps, setup           +5.4 ps            +5.0 ps
+================================ ================== ==================
+
+North sign-off
+--------------
+
+``signoff run signoff/rlq_slice.toml -D variant=n --record`` on the second
+pass's final database gives 25 checks passed. Setup and hold are met in
+every mode and corner (+5.3 ps setup, +2.3 ps hold), and routing is clean,
+so the two pending rows of B8 fail as rows with nothing under them. The one
+real miss is the VDD drop::
+
+    FAIL  slack        fail pending/*: nothing fails under the pending row rlq_slice-n:slack: remove the row
+    FAIL  routing      fail pending/*: nothing fails under the pending row rlq_slice-n:routing: remove the row
+    FAIL  ir           fail drop/VDD: 0.71071 % (at most 0.6), 4.97 mV at clkbuf_0_clk (67.662, 48.87)
+    SIGNOFF FAIL rlq_slice-n (not signed off): 25 passed; failed: routing, ir, slack
+
+.. image:: img/slice_n_b9_ir_vdd.png
+   :width: 360
+   :alt: VDD drop of B9 north, worst 0.711% at the root clock buffer
+
+.. image:: img/slice_n_b9_ir_vss.png
+   :width: 360
+   :alt: VSS drop of B9 north, worst 0.592% at a macro clock buffer
+
+The drop is confined to the rows below the register-file pair, where the
+tree placed its root buffer (``clkbuf_0_clk``, BUFx12f, at x 67.2 to 68.1 um
+and y 48.60 to 48.87 um) under the gap between the two macros and 10 nm
+below the 2 um halo of their power grid. Elsewhere the drop stays under
+0.2%. B8 drew the same power (72.1 against 72.2 mW) and dropped 0.494%, so
+the cause is the buffer's place, not the load. The fix must keep the root
+buffer and the other large clock buffers out of the rows at the register
+files' halo, or give those rows stacks of their own, and both need the
+slice built again from its clock tree or its grid. The VSS drop of 0.592%,
+at a macro clock buffer beside a buffer macro, is within the limit by
+0.008%.

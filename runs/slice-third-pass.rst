@@ -198,3 +198,19 @@ files' halo, or give those rows stacks of their own, and both need the
 slice built again from its clock tree or its grid. The VSS drop of 0.592%,
 at a macro clock buffer beside a buffer macro, is within the limit by
 0.008%.
+
+A trial on a copy of the final database moved ``clkbuf_0_clk`` 4.32 um down,
+out of those rows, without routing it again, and ran the sign-off's IR check
+alone on it::
+
+    drop/VDD 0.51743 % (at most 0.6), 3.62 mV at clkbuf_1_1__f_clk (79.164, 76.41)
+    drop/VSS 0.59186 % (at most 0.6), 4.14 mV at clkbuf_macro_u_slice_u_return_buffer_u_buffer_ram_4_u_macro_clk (17.658, 90.18)
+
+The next worst VDD point is again a clock buffer 2.6 um beside the pair. An
+ECO step that moves every placed clock buffer within 6 um of a register file
+out of that band was tried on the repair step alone. It moves 95 buffers
+(85 BUFx12f, 10 BUFx8) by up to 4 um, since the tree's trunk passes the pair,
+and its timing was not yet right: the repair kept timing the moved buffers'
+nets on their old extracted wires, and estimating those nets one by one
+stopped the session (segmentation fault). Neither is committed, and the slice
+has not been routed with a moved buffer.

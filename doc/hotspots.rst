@@ -105,6 +105,14 @@ overflow (B5). The worst drop points then moved to the register tree's
 buffers right of the regfile pair, where the core straps stop at the macros'
 2 um halo. The final slices read 0.44% (B7) and 0.49% (B8).
 
+B9's north tree put its root buffer (``clkbuf_0_clk``, BUFx12f) 2 um below
+the regfile pair, against the same halo, and VDD dropped 0.711% there, with
+the rest of the slice under 0.2%. Moved 4.32 um down on a copy of the final
+database, without a new route, the same check read 0.517%, with the next
+worst point at a tree buffer 2.6 um right of the pair. No move has been made
+in a built slice yet. The clock buffers must keep clear of the rows at the
+regfiles' halo.
+
 At the top the drop came mostly from the bumps to the slices. In T8 each
 rail's M8 and M9 met only under its own bumps, so the current ran along two
 1.6 um M8 straps for up to 25 um, and the M7 straps over a slice got an M8

@@ -317,13 +317,13 @@ each run gives the tool's own lines, the cause and what followed.
      - ratio 1.701 (top 1.593, slices 1.826)
    * - B9
      - ``rlq_slice-n`` and ``rlq_slice-e`` with the gated counters
-     - north detailed route (0 violations), east global route
-     - -18.1 (north), -33.7 (east), global route
-     - -0.14, -2.06
-     - -3.8, -18.1 (FF)
+     - north GDS and sign-off (fails on VDD drop 0.711%), east ECO route
+     - +5.3 (north, sign-off); -18.1 (north), -33.7 (east), global route
+     - 0.00 (north, sign-off)
+     - +2.3 (north, sign-off); -18.1 (east, FF, global route)
      - 0
-     - 0 (north)
-     - not recorded
+     - 0 (north, both variants' detailed route)
+     - north 18,333 die, 4,274.8 cells
    * - T11
      - ``rlq_top`` on the views of B8 and B7, corner thinned out
      - final database (ten router iterations)

@@ -214,3 +214,21 @@ and its timing was not yet right: the repair kept timing the moved buffers'
 nets on their old extracted wires, and estimating those nets one by one
 stopped the session (segmentation fault). Neither is committed, and the slice
 has not been routed with a moved buffer.
+
+East ECO
+--------
+
+The east ECO started from its clean route with the constraints read after
+the extraction. Its extracted route misses setup by more than the north's,
+and the repair, with eight return-buffer entry gates and thirteen warp and
+drain gates clocked later, reaches the margin's side of zero::
+
+    eco: before repair: setup WNS -75.3 ps TNS -4410.6 ps at slow, hold WNS -4.0 ps at slow and -44.9 ps at fast
+    eco: after setup repair: setup WNS -37.9 ps TNS -272.7 ps at slow
+    eco: after hold repair: setup WNS 1.9 ps TNS 0.0 ps at slow, hold WNS 10.3 ps at slow and 5.0 ps at fast, 3941 hold buffers
+    eco: 3743 nets to route in detail, each with guides
+
+Its incremental route had 10 violations left after iterations 4 and 5
+(6,719, 1,663, 1,441, 48, 10, 10) and was in its sixth iteration when this
+record was written. The east slice's threshold swaps, sign-off and views
+have not run on B9.

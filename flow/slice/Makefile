@@ -113,10 +113,11 @@ route: cts
 
 # Repair the last setup, hold and slew misses on the routed and extracted
 # slice, and route the changed nets globally. A session of its own then
-# routes them in detail and fills the rows again, and a third swaps
-# threshold voltages on the extracted route, which keeps every wire. Each
-# key follows the one before, so that a change to a later session reruns
-# that session alone.
+# routes them in detail and fills the rows again, a third swaps threshold
+# voltages on the extracted route, which keeps every wire, and a fourth
+# adds the grid's jumpers to the rails beside the macros. Each key follows
+# the one before, so that a change to a later session reruns that session
+# alone.
 eco: route
 	@$(STAGE) eco-repair $(RESULTS)/5_4_eco_repair.odb $(STAMPS)/fill.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
 	  $(call BACKEND_RUN,5_3_fill.odb,eco,eco,5_4_eco_repair)
@@ -124,6 +125,8 @@ eco: route
 	  $(call BACKEND_RUN,5_4_eco_repair.odb,eco,eco_metal,5_4_eco)
 	@$(STAGE) eco-vt $(RESULTS)/5_4_eco_vt.odb $(STAMPS)/eco.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_vt.tcl fastroute.tcl cts.mk route.mk eco.mk eco_vt.mk) -- \
 	  $(call BACKEND_RUN,5_4_eco.odb,eco_vt,eco_vt,5_4_eco_vt)
+	@$(STAGE) eco-grid $(RESULTS)/5_4_eco_grid.odb $(STAMPS)/eco-vt.key $(ROOT)/flow/slice/eco_grid.tcl -- \
+	  $(call BACKEND_RUN,5_4_eco_vt.odb,eco,eco_grid,5_4_eco_grid)
 
 # Write the final database with its parasitics, then time it in each mode at
 # slow and fast, and the clock pins at typical.
@@ -131,8 +134,8 @@ FINAL_SETTINGS = $(addprefix $(ROOT)/flow/slice/,cts.mk route.mk finish.mk)
 FINAL_REPORT = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/finish.mk run RUN_SCRIPT=$(ROOT)/flow/slice/report_modes.tcl
 
 final: eco
-	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco-vt.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
-	  $(call BACKEND_RUN,5_4_eco_vt.odb,finish,finish,6_final)
+	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco-grid.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
+	  $(call BACKEND_RUN,5_4_eco_grid.odb,finish,finish,6_final)
 	@set -e; for mode in func shift; do \
 	  $(STAGE) final-$$mode $(WORK)/final_$$mode.rpt $(STAMPS)/final.key $(ROOT)/flow/slice/report_modes.tcl $(FINAL_SETTINGS) $(CONSTRAINTS) -- \
 	    env SLICE_MODE=$$mode SLICE_MODE_SDC=$(ROOT)/flow/constraints/rlq_slice_$$mode.sdc SLICE_REPORT=$(WORK)/final_$$mode.rpt \

@@ -56,11 +56,11 @@ synth: overrides
 # insertion delay.
 slice-views:
 ifeq ($(SLICE_N_VIEWS),$(PROJECT_DIR)/build/rlq_slice-n)
-	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=n final views \
+	@env -u ASAP7_USE_VT $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=n final views \
 	  VIEW_SOURCE=$(PROJECT_DIR)/build/rlq_slice-n/results/asap7/rlq_slice-n/base/6_final.odb
 endif
 ifeq ($(SLICE_E_VIEWS),$(PROJECT_DIR)/build/rlq_slice-e)
-	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=e final views \
+	@env -u ASAP7_USE_VT $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/slice/Makefile VARIANT=e final views \
 	  VIEW_SOURCE=$(PROJECT_DIR)/build/rlq_slice-e/results/asap7/rlq_slice-e/base/6_final.odb
 endif
 	@for pair in n:$(SLICE_N_VIEWS) e:$(SLICE_E_VIEWS); do \

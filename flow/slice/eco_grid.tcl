@@ -77,11 +77,27 @@ foreach name {VDD VSS} {
 }
 puts "eco: [llength $candidates] rails cross or end short of a strap of their net without a via stack"
 
-# Collect the signal shapes near the strap ends, and the signal router's
-# own M2 to M3 via
+# Collect the M3 and V2 shapes of the signals near each rail, and the
+# signal router's own M2 to M3 via
 set m3 [$tech findLayer M3]
+set checked [list $m3 [$tech findLayer V2]]
 set window [expr {round(3.0 * $micron)}]
-set shapes {}
+set near [dict create]
+proc keep_shape {shape} {
+  global candidates checked window near
+  lassign $shape layer x1 y1 x2 y2
+  if {$layer ni $checked} {
+    return
+  }
+  set index 0
+  foreach candidate $candidates {
+    lassign $candidate - - cx cy
+    if {$x1 <= $cx + $window && $x2 >= $cx - $window && $y1 <= $cy + $window && $y2 >= $cy - $window} {
+      dict lappend near $index $shape
+    }
+    incr index
+  }
+}
 set via_uses [dict create]
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
@@ -123,47 +139,34 @@ foreach net [$block getNets] {
       set previous {}
     }
     foreach shape $found {
-      lassign $shape - x1 y1 x2 y2
-      foreach candidate $candidates {
-        lassign $candidate - - cx cy
-        if {$x1 <= $cx + $window && $x2 >= $cx - $window && $y1 <= $cy + $window && $y2 >= $cy - $window} {
-          lappend shapes $shape
-          break
-        }
-      }
+      keep_shape $shape
     }
   }
 }
 
 # Count the supply nets' shapes as obstacles too, since a cut keeps its
 # spacing to the cuts of its own net
-foreach candidate $candidates {
-  lassign $candidate net - cx cy
-  foreach other {VDD VSS} {
-    foreach swire [[$block findNet $other] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box xMin] > $cx + $window || [$box xMax] < $cx - $window || [$box yMin] > $cy + $window || [$box yMax] < $cy - $window} {
-          continue
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] vx vy
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
         }
-        if {[$box isVia]} {
-          lassign [$box getViaXY] vx vy
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
-          foreach shape [$via getBoxes] {
-            lappend shapes [list [$shape getTechLayer] [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
-              [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
-          }
-        } else {
-          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach shape [$via getBoxes] {
+          keep_shape [list [$shape getTechLayer] [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
         }
+      } else {
+        keep_shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
 }
 set jumper_via [$tech findVia [lindex [lsort -stride 2 -index 1 -integer -decreasing $via_uses] 0]]
-puts "eco: [llength $shapes] shapes near the strap ends, jumpers use [$jumper_via getName]"
+puts "eco: M3 and V2 shapes near the rails collected, jumpers use [$jumper_via getName]"
 
 # Give the shapes of a jumper at x between two rails
 proc jumper_shapes {via layer x y1 y2} {
@@ -179,14 +182,17 @@ proc jumper_shapes {via layer x y1 y2} {
   return $shapes
 }
 
-# Add a jumper on the nearest M3 track whose jumper keeps each layer's
+# Add a jumper on the nearest M3 track whose jumper keeps the M3 and V2
 # spacing to every signal and supply shape. The M2 shapes of its vias lie
 # within the rails.
 set tracks [[$block findTrackGrid $m3] getGridX]
 set reach_x [expr {round(2.7 * $micron)}]
 set added 0
+set index -1
 foreach candidate $candidates {
+  incr index
   lassign $candidate net strap x y rail stacked_y
+  set shapes [expr {[dict exists $near $index] ? [dict get $near $index] : {}}]
   set where [format "(%.3f, %.3f) um" [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   set options {}
   foreach track $tracks {
@@ -201,7 +207,7 @@ foreach candidate $candidates {
     set clash 0
     foreach shape $new {
       lassign $shape layer x1 y1 x2 y2
-      if {[$layer getName] eq "M2"} {
+      if {$layer ni $checked} {
         continue
       }
       set spacing [expr {[$layer getSpacing] + round(0.02 * $micron)}]
@@ -227,7 +233,7 @@ foreach candidate $candidates {
     set half [expr {[$m3 getWidth] / 2}]
     odb::dbSBox_create $swire $m3 [expr {$track - $half}] [expr {min($y, $stacked_y)}] \
       [expr {$track + $half}] [expr {max($y, $stacked_y)}] [$strap getWireShapeType]
-    puts [format "eco: %s jumper at x %.3f um from the rail at %.3f um to the rail at %.3f um, for the strap end at %s" \
+    puts [format "eco: %s jumper at x %.3f um from the rail at %.3f um to the rail at %.3f um, for the strap at %s" \
       [$net getName] [expr {double($track) / $micron}] [expr {double($y) / $micron}] [expr {double($stacked_y) / $micron}] $where]
     incr added
     set placed 1

@@ -165,6 +165,48 @@ foreach name {VDD VSS} {
     }
   }
 }
+# Keep the vias off cells with M2 shapes of their own, the flip-flops and
+# latches, since the placement check counts a supply shape on a layer that
+# a cell uses as blocking it, unless it is a rail
+set m2 [$tech findLayer M2]
+set m2_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [dict exists $m2_masters [$master getName]]} {
+    continue
+  }
+  set uses 0
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] eq $m2} {
+      set uses 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m2} {
+          set uses 1
+        }
+      }
+    }
+  }
+  dict set m2_masters [$master getName] $uses
+}
+set m2_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [dict get $m2_masters [$master getName]]} {
+    set box [$inst getBBox]
+    set index 0
+    foreach candidate $candidates {
+      lassign $candidate - - cx cy
+      if {[$box xMin] <= $cx + $window && [$box xMax] >= $cx - $window && [$box yMin] <= $cy + $window && [$box yMax] >= $cy - $window} {
+        dict lappend m2_cells $index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      incr index
+    }
+  }
+}
 set jumper_via [$tech findVia [lindex [lsort -stride 2 -index 1 -integer -decreasing $via_uses] 0]]
 puts "eco: M3 and V2 shapes near the rails collected, jumpers use [$jumper_via getName]"
 
@@ -184,7 +226,7 @@ proc jumper_shapes {via layer x y1 y2} {
 
 # Add a jumper on the nearest M3 track whose jumper keeps the M3 and V2
 # spacing to every signal and supply shape. The M2 shapes of its vias lie
-# within the rails.
+# within the rails, away from the cells with M2 shapes.
 set tracks [[$block findTrackGrid $m3] getGridX]
 set reach_x [expr {round(2.7 * $micron)}]
 set added 0
@@ -193,6 +235,7 @@ foreach candidate $candidates {
   incr index
   lassign $candidate net strap x y rail stacked_y
   set shapes [expr {[dict exists $near $index] ? [dict get $near $index] : {}}]
+  set cells [expr {[dict exists $m2_cells $index] ? [dict get $m2_cells $index] : {}}]
   set where [format "(%.3f, %.3f) um" [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   set options {}
   foreach track $tracks {
@@ -207,7 +250,16 @@ foreach candidate $candidates {
     set clash 0
     foreach shape $new {
       lassign $shape layer x1 y1 x2 y2
-      if {$layer ni $checked} {
+      if {$layer eq $m2} {
+        foreach cell $cells {
+          lassign $cell cx1 cy1 cx2 cy2
+          if {$cx1 < $x2 && $cx2 > $x1 && $cy1 < $y2 && $cy2 > $y1} {
+            set clash 1
+            break
+          }
+        }
+      }
+      if {$clash || $layer ni $checked} {
         continue
       }
       set spacing [expr {[$layer getSpacing] + round(0.02 * $micron)}]

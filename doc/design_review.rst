@@ -8,7 +8,7 @@ M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
 the same way. L7 to L9 were found by the top's first run to GDS, L10 to
-L18 by the first full sign-off of every level, and L19 to L21 by the runs
+L18 by the first full sign-off of every level, and L19 to L22 by the runs
 that followed it.
 
 The last column names what shows the fix: a testbench run, one of the two
@@ -434,3 +434,13 @@ project's scripts.
      - The top's repair cuts nets to 80 um at placement, after the tree and
        at global route.
      - run T12a
+   * - L22
+     - The macro grids keep the core grid 2 um off each macro, and the rail
+       of the row beside a macro then gets no via stack over the macro's
+       span, since a stack would reach into the halo. B9 north's root clock
+       buffer sat on such a rail below the regfile pair and dropped VDD by
+       0.711% against the slice's 0.6%.
+     - serious
+     - An ECO stage on the routed slice gives each such rail an M3 jumper to
+       the next rail of its net.
+     - run B9g (sign-off IR check)

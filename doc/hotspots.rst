@@ -87,6 +87,17 @@ IR drop
      - G5
      - 1.389% and 1.371%
      - 0.930% at ``u_slice_6`` and 1.372% at ``u_slice_4``
+   * - An M3 jumper with a VIA23 at each end from each rail that a core
+       strap crosses or nearly reaches without a stack, beside the macros'
+       grid halo, to the next rail of its net (19 on B9 north)
+     - Slice, below the regfile pair and above the upper buffer macros
+     - ``flow/slice/eco_grid.tcl``
+     - B9
+     - B9g
+     - VDD 0.711% at ``clkbuf_0_clk`` below the regfile pair, VSS 0.592% at
+       the clock buffer of ``u_buffer_ram_4``
+     - VDD 0.517% and VSS 0.509%, both right of the regfile pair, where the
+       rails start at the halo 4 um from their first stack
    * - Each clock feed's buffers 4 um further along the shared route than
        the previous feed's, the first 6 um from the port
      - Top, ``clk`` pin at the vertical notch edge
@@ -105,13 +116,17 @@ overflow (B5). The worst drop points then moved to the register tree's
 buffers right of the regfile pair, where the core straps stop at the macros'
 2 um halo. The final slices read 0.44% (B7) and 0.49% (B8).
 
-B9's north tree put its root buffer (``clkbuf_0_clk``, BUFx12f) 2 um below
-the regfile pair, against the same halo, and VDD dropped 0.711% there, with
-the rest of the slice under 0.2%. Moved 4.32 um down on a copy of the final
-database, without a new route, the same check read 0.517%, with the next
-worst point at a tree buffer 2.6 um right of the pair. No move has been made
-in a built slice yet. The clock buffers must keep clear of the rows at the
-regfiles' halo.
+B9's north tree put its root buffer (``clkbuf_0_clk``, BUFx12f) in the row
+below the regfile pair, and VDD dropped 0.711% there, with the rest of the
+slice under 0.2%. The cause is the grid, not the buffer alone. The rail of
+that row ends 1 nm short of the regfiles' 2 um grid halo, a via stack on it
+would reach into the halo, and the grid generator therefore left the rail
+without stacks over the pair's 27 um span. The VSS rail above the upper
+buffer macros lies in the same place against their halo. The ECO grid stage
+gives each such rail an M3 jumper to the next rail of its net (table above),
+and B9g reads VDD 0.517% and VSS 0.509% in its sign-off. A move of the root buffer 4.32 um
+down, tried first on a copy without a route, gave 0.517% and would have
+changed the tree's timing.
 
 At the top the drop came mostly from the bumps to the slices. In T8 each
 rail's M8 and M9 met only under its own bumps, so the current ran along two

@@ -351,6 +351,15 @@ each run gives the tool's own lines, the cause and what followed.
      - 5
      - not run
      - 53,822 cells
+   * - B9g
+     - ``rlq_slice-n`` of B9 with the ECO grid jumpers
+     - sign-off: SIGNOFF PASS
+     - +5.3
+     - 0.00
+     - +2.3
+     - 0
+     - 0
+     - 18,333 die, 4,274.8 cells
 
 Records:
 
@@ -374,3 +383,4 @@ Records:
 * B9: `Slices with the gated counters <slice-third-pass.rst>`_
 * T11: `Top with the notch corner thinned out <top-routed-third.rst>`_
 * T12a, T12b: `Top trials on the late-register feeds <top-trial-t12.rst>`_
+* B9g: `Grid jumpers beside the slice macros <slice-grid-jumpers.rst>`_

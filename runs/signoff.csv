@@ -28,10 +28,10 @@ rlq_slice-n,core_area_um2,17732.6
 rlq_slice-n,die_area_um2,18333.4
 rlq_slice-n,excepted_endpoints,0
 rlq_slice-n,exceptions,2
-rlq_slice-n,hold_slack_ns,0.002297
+rlq_slice-n,hold_slack_ns,0.002296
 rlq_slice-n,period_ns,0.943
 rlq_slice-n,power_mw,72.075
-rlq_slice-n,setup_slack_ns,0.005317
+rlq_slice-n,setup_slack_ns,0.005308
 rlq_slice-n,synth_cells,21745
 rlq_slice-n,timed_endpoints,32802
 rlq_slice-n,wire_length_um,281057

@@ -151,6 +151,23 @@ check's task (``scripts/check_reset.sh``). Only the buffer macro 5 of slice
 3 was planted. The other macros' fail bits rest on the same controller,
 replicated in every slice, and on the bench's runs on RTL.
 
+North slice of B9g (N3)
+-----------------------
+
+B9g is the north slice's signed-off database, with the current RTL. The
+scan check and the four-state reset check ran on its final netlist
+(``build/rlq_slice-n/6_final.odb``, commit ``9fb9ad1``)::
+
+   scan: chain 0: 589 flip-flops on clk, scan_out inverted, 1213 shift compares, 0 errors, 2356 capture compares, 0 errors, pass
+   scan: capture 4: 586 flip-flops took D, 4127 held with their clock gated, 0 unknown
+   scan: 1463 of 4713 flip-flops took D in at least one of 4 captures
+   scan: SCAN PASS: 8 chains
+   reset: RESET PASS: 3090 samples of the control outputs, 500 clk cycles after reset
+
+The east slice and the top of the current RTL have no final database yet,
+so neither check and no memory BIST run has been repeated on them, and N1
+and N2 above stand for the earlier netlists.
+
 Hand-off views
 --------------
 

@@ -352,14 +352,14 @@ each run gives the tool's own lines, the cause and what followed.
      - not run
      - 53,822 cells
    * - B9g
-     - ``rlq_slice-n`` of B9 with the ECO grid jumpers
-     - sign-off: SIGNOFF PASS
-     - +5.3
-     - 0.00
-     - +2.3
+     - ``rlq_slice-n`` and ``rlq_slice-e`` of B9 with the ECO grid jumpers
+     - sign-off: north SIGNOFF PASS, east fails on slack and port skew
+     - +5.3 (north), -21.9 (east)
+     - 0.00 (north), -0.11 (east)
+     - +2.3 (north), -4.3 (east, FF)
      - 0
-     - 0
-     - 18,333 die, 4,274.8 cells
+     - 0 (both)
+     - 18,333 die, 4,274.8 (north) and 4,299.5 (east) cells
 
 Records:
 

@@ -3,19 +3,21 @@ rlq_slice-e,bench_burst_returns_per_cycle,2
 rlq_slice-e,bench_burst_returns_per_cycle_slow_link,2
 rlq_slice-e,bench_returns_per_cycle,2
 rlq_slice-e,bench_returns_per_cycle_slow_link,2
+rlq_slice-e,bench_virus_line_loads_per_cycle,0.031
+rlq_slice-e,bench_virus_loads_per_cycle,0.499
 rlq_slice-e,bench_wake_latency_cycles,7
-rlq_slice-e,cell_area_um2,4147.02
-rlq_slice-e,core_area_um2,17603.4
-rlq_slice-e,die_area_um2,18222.6
+rlq_slice-e,cell_area_um2,4299.5
+rlq_slice-e,core_area_um2,17732.6
+rlq_slice-e,die_area_um2,18333.4
 rlq_slice-e,excepted_endpoints,0
 rlq_slice-e,exceptions,2
-rlq_slice-e,hold_slack_ns,0.002577
+rlq_slice-e,hold_slack_ns,-0.004266
 rlq_slice-e,period_ns,0.943
-rlq_slice-e,power_mw,72.189
-rlq_slice-e,setup_slack_ns,0.005052
-rlq_slice-e,synth_cells,21148
-rlq_slice-e,timed_endpoints,32610
-rlq_slice-e,wire_length_um,265748
+rlq_slice-e,power_mw,72.1632
+rlq_slice-e,setup_slack_ns,-0.021899
+rlq_slice-e,synth_cells,21745
+rlq_slice-e,timed_endpoints,32802
+rlq_slice-e,wire_length_um,274506
 rlq_slice-n,bench_burst_returns_per_cycle,2
 rlq_slice-n,bench_burst_returns_per_cycle_slow_link,2
 rlq_slice-n,bench_returns_per_cycle,2

@@ -1,0 +1,59 @@
+Top trial on B9's views
+=======================
+
+Run T13 builds the top from synthesis with the committed flow of T12b
+(commit ``b68cc6d``): the late-register feeds (review row L17), the north
+SM pins moved off the M7 strap columns (L20), nets cut to 80 um (L21) and
+the clock timed on M5 at global route. It is the first top on the slices of
+the current RTL, and the first route of the flow since T11.
+
+The views are not both final. The north views are those of B9's final
+database, whose timing B9g keeps (the grid jumpers change no signal). The
+east views were written from B9's routed east database before its ECO
+(``5_3_fill.odb``), since the east ECO route was still running. Their pins
+and outline are final, and their port timing is that of the routed slice
+before repair. T13 is therefore a trial and not the top's final build.
+
+Clock tree and global route
+---------------------------
+
+The power grid stage moved 333 of the 1,624 north pins off the strap
+columns. The tree stage balanced the slices' feeds to the views' insertion
+delays (244.3 ps north, 236.0 ps east at SS) and the top's registers to a
+mean of 692.4 ps at SS, from 674.2 to 711.0 ps::
+
+    cts: 78 late registers in 11 groups fed from the register tree's root, 32 idle tree buffers removed
+    cts: after repair: setup WNS -45.0 ps TNS -1044.9 ps at slow, hold WNS 1.3 ps at slow and -3.5 ps at fast, 52964 cells, 5007 hold buffers
+    grt: before repair: setup WNS -27.8 ps TNS -491.1 ps at slow, hold WNS 2.6 ps at slow and -2.8 ps at fast, 52964 cells, 5007 hold buffers
+    grt: final: setup WNS -1.3 ps TNS -2.6 ps at slow, hold WNS 6.2 ps at slow and 4.9 ps at fast, 54706 cells, 5034 hold buffers
+
+Global route ends without overflow on any layer (M7 at 35.7%, M6 at 26.1%).
+
+=============================== ============================ ================= ========
+Stage                           Setup WNS / TNS at SS        Hold SS / FF      Overflow
+=============================== ============================ ================= ========
+T12a, clock tree, repaired      -4.7 ps / -0.01 ns           +1.4 / +1.8 ps
+T13, clock tree, repaired       -45.0 ps / -1.04 ns          +1.3 / -3.5 ps
+T12b, global route, repaired    -15.9 ps / -0.13 ns          +4.8 / +5.1 ps    5
+T13, global route, repaired     -1.3 ps / -0.003 ns          +6.2 / +4.9 ps    0
+=============================== ============================ ================= ========
+
+The worst path at the clock tree stage runs from a junction select register
+into an E2 register beside ``u_slice_4``, as in T12. On that path the launch
+clock comes at 746.9 ps and the capture clock at 644.8 ps, with 24.5 ps of
+reconvergence credit. Both registers are clocked at about 695 ps at SS
+without derates, so the gap is the 5% derates on the 450 ps of tree that the
+two clocks do not share. The E2 registers have 300 to 530 ps of setup slack
+on their paths into the slices, and 2.6 to 16 ps of FF hold there::
+
+    E2 u_xbar_final_4: 151 regs, setup in -45.0, setup out 427.7, hold FF out 6.7
+
+A step that clocks each E2 group later at its clock gate where its
+registers miss setup was written and started on T13's placed database, and
+stopped during its first setup repair to leave memory for T13's detailed
+route. It is not committed.
+
+Detailed route
+--------------
+
+ROUTE_RESULTS

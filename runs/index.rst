@@ -360,6 +360,15 @@ each run gives the tool's own lines, the cause and what followed.
      - 0
      - 0 (both)
      - 18,333 die, 4,274.8 (north) and 4,299.5 (east) cells
+   * - T13
+     - ``rlq_top`` on B9's views (east before its ECO)
+     - detailed route, fifth iteration
+     - -45.0 (clock tree), -1.3 (global route)
+     - -0.003 (global route)
+     - +6.2 (SS), +4.9 (FF), global route
+     - 0
+     - 437 router violations after iteration 4
+     - 54,706 cells
 
 Records:
 
@@ -384,3 +393,4 @@ Records:
 * T11: `Top with the notch corner thinned out <top-routed-third.rst>`_
 * T12a, T12b: `Top trials on the late-register feeds <top-trial-t12.rst>`_
 * B9g: `Grid jumpers beside the slice macros <slice-grid-jumpers.rst>`_
+* T13: `Top trial on B9's views <top-trial-t13.rst>`_

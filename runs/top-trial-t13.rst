@@ -56,4 +56,36 @@ route. It is not committed.
 Detailed route
 --------------
 
-ROUTE_RESULTS
+The router ran on nine threads beside the east slice's ECO route. Its first
+iteration alone took 70 minutes, with the machine's memory nearly full
+(30.6 GB for the top, 13.8 GB for the slice). Violations after each
+iteration, within 6 um of the notch's inner corner, and at the north edge
+(y above 750 um), from the router's report of each iteration, against T11::
+
+    T13          28604  5233  4063  656  437
+    T13 corner          686   724
+    T13 north edge        8     5
+    T11          33852  4514  3496  665  331  233  199  180  177  172  157
+    T11 corner          153   111   34   22   22   22   22   22   20   20
+
+The north edge is clear. The power grid stage's pin move (review row L20)
+took T11's 114 violations there down to single figures. The notch's inner
+corner is congested again, with most markers in the 5 um bin at (370, 560)
+um::
+
+    by type after iteration 1: Short 1581, Lef58EolKeepOut 1578, Metal Spacing 1075, Lef58CutSpacingTable 596
+    by layer after iteration 1: M3 1838, M4 1130, M2 744, M5 673, M6 385
+
+The corner's partial blockages hold the rows there to 30% only during
+global placement (31% and 18% after it). Every repair after that places
+its buffers freely. In a 42 um box about the corner the global route
+database of T13 holds 879 repair buffers (129 um2), against 558 (65 um2)
+in T11. The other cells are much alike (ingress 607 against 662, hold
+buffers 679 against 750). The cuts of nets to 80 um (review row L21) add
+these buffers on the long nets that leave the junction, so the corner's
+limit must hold through the later repairs, or the cuts must keep out of it.
+
+The route was still running when this record was written, in its sixth
+iteration.
+
+Not run: fill, the final database, extraction and sign-off of T13.

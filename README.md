@@ -20,44 +20,40 @@ spots). Runs and their records are in `runs/`.
 
 ## Status
 
-No level of the current design is signed off. The counter array's two-level
-clock gating (review row L10) and the spine's drop registers (L16) changed
-the RTL after the slices of B7 and B8 and the top of T8 were built, so those
-sign-off runs in `runs/signoff.csv` stand for the earlier RTL. RTL freeze was
-declared in the plan at the commit that added the top's request buffers and
-link pin registers, and the two later changes came with their review rows.
-
-Both slice variants have been rebuilt on the current RTL (B9) and routed
-clean. The north slice's sign-off passes every check but one: setup and hold
-are met in every mode and corner, and its VDD drop is 0.711% against the
-slice's 0.6% share, at the root clock buffer below the register-file pair.
-The east slice was in its ECO route when this status was written. The top has
-not yet been built on B9's views. Its trials on the older views (T12a and
-T12b) bring the clock tree stage to -4.7 ps and global route to -15.9 ps
-with the clock timed as it routes, but have not been routed. Every miss is
-listed with its figure in `signoff/pending`. Each figure below names the run
-that made it, and figures that rest on the typical-only SRAM views are
-estimates.
+The design is not signed off. The north slice of the current RTL reaches
+`SIGNOFF PASS` (run B9g, flow of commit `d0d5477`). The east slice of the
+same RTL passes 26 of the sign-off's checks, IR drop included, and misses on
+setup (-21.9 ps, 12 endpoints), FF hold (-4.3 ps, 39 endpoints) and port
+skew (56.6 ps against 47.15 ps), all from its gated counter branches and
+its SM issue inputs (B9g). The top has not yet been built on final views of
+both slices. Its trial on B9's views (T13) ends global route at -1.3 ps with
+no overflow, and its detailed route was stopped in its fourth iteration,
+with the remaining violations gathered at the notch's inner corner. Every
+miss is listed with its figure in `signoff/pending`. Each figure below names
+the run that made it, and figures that rest on the typical-only SRAM views
+are estimates. The runs B7, B8 and T8 in `runs/signoff.csv` stand for the
+RTL before the counter gating (review row L10) and the spine's drop
+registers (L16).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained returns per cycle | at least 2.0 | 2.0, and 2.0 with every credit used at the contract's latest | bench `+test=sustained` |
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
-| Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps (B9), east +5.1 ps (B7, earlier RTL), sign-off, routed | B9, B7 |
-| Slice hold at FF and SS, every mode | no negative slack | north +2.3 ps (B9), east +2.6 ps (B7, earlier RTL), sign-off, routed | B9, B7 |
-| Top setup at SS, 943 ps | no negative slack | -15.9 ps at global route with the clock timed on M5 (T12b, older views); -137.0 ps after extraction in T11 | T12b, T11 |
+| Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps, east -21.9 ps (12 endpoints), sign-off, routed | B9g |
+| Slice hold at FF and SS, every mode | no negative slack | north +2.3 ps, east -4.3 ps at FF (39 endpoints), sign-off, routed | B9g |
+| Top setup at SS, 943 ps | no negative slack | -1.3 ps at global route on B9's views (T13); -137.0 ps after extraction in T11 | T13, T11 |
 | Top hold at SS and FF | no negative slack | -10.7 ps (SS) and -22.7 ps (FF) after extraction; -43.5 ps in shift | T11 |
-| Clock pin slew at TT | at most 60 ps | north 37.3 ps (B9), east 35.4 ps (B7, earlier RTL) | B9, B7 |
+| Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.5 ps | B9g |
 | SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
 | Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
 | Slice outline | 18,000 to 18,450 um2 | 18,333 um2 (135.401 um square) | B9 |
 | Channels between slices | at most 12 um | 4.1 (north) and 5.4 um (east) | T8 |
-| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.711%, VSS 0.592% (B9); east 0.44% (B7, earlier RTL) | B9, B7 |
+| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.517%, VSS 0.509%; east VDD 0.545%, VSS 0.523% | B9g |
 | Static IR drop, top share | 1.8% per rail at virus power | VDD 1.39%, VSS 1.37% as routed on the committed grid | T11 |
 | Static IR drop, flat top with the slices | at most 3% per rail at 1.25 times virus power | VDD 2.356%, VSS 2.258% (`scripts/ir_total.py`, top plus worst slice) | T11, B8, B7 |
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
-| Slice DRC and LVS | clean | pass (sign-off decks), north routing clean (B9) | B9, B7 |
+| Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9g |
 | Top routing violations | none | 157 after ten router iterations, 114 of them at the north edge's SM pins and 20 at the notch's inner corner | T11 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
@@ -65,18 +61,23 @@ Closed: the specification and review table, both protocol models (`make
 model`), the full RTL with 80 macros and memory BIST, the self-checking
 bench with twelve runs passing at every level and the mutant and coverage
 bars met in CI, constraints by mode at both levels, the power virus at the
-specification's issue rate with its ratio on the whole block (W5), scan
-shift and capture and memory BIST on the final netlists of every level (N1,
-N2), and the hand-off views of every level from the final databases.
+specification's issue rate with its ratio on the whole block (W5), the
+north slice signed off (B9g) with scan shift and capture and the four-state
+reset passing on its final netlist (N3), and the hand-off views of every
+level. Scan and memory BIST on the netlists of the east slice and the top
+were run on the earlier RTL (N1, N2) and must be repeated on the final
+databases.
 
-Open, each with its figure in `signoff/pending`: the north slice's VDD drop
-at its root clock buffer, the east slice of B9 through sign-off, the top
-built and routed on B9's views with the changes of T12b, the top's routing
-at the north edge's SM pins (moved off the strap columns, not yet routed),
-its setup on the long spine paths after extraction, slew, DRC and LVS, and
-flat timing across the levels. The IR drop as routed (T11) is within the
-top's share and, with the slices' own drops, within 3% on the flat top, and
-must be measured again on the final runs.
+Open, each with its figure in `signoff/pending`: the east slice's setup,
+FF hold and port skew, where the slice's tree leaves its gated counter
+branches up to 80 ps early and the ECO route loses about 34 ps against the
+repair's estimate; the top built on final views of both slices, with its
+notch corner routed clean, its setup after extraction (the E2 registers
+beside the far slices see 45 ps of derate on the tree that they do not
+share with the junction), slew, DRC, LVS and the macros check; and flat
+timing across the levels. The IR drop as routed (T11) is within the top's
+share and, with the slices' own drops, within 3% on the flat top, and must
+be measured again on the final runs.
 
 ## Tools
 

@@ -362,12 +362,12 @@ each run gives the tool's own lines, the cause and what followed.
      - 18,333 die, 4,274.8 (north) and 4,299.5 (east) cells
    * - T13
      - ``rlq_top`` on B9's views (east before its ECO)
-     - detailed route, fifth iteration
+     - detailed route, stopped in iteration 8
      - -45.0 (clock tree), -1.3 (global route)
      - -0.003 (global route)
      - +6.2 (SS), +4.9 (FF), global route
      - 0
-     - 437 router violations after iteration 4
+     - 348 router violations after iteration 7, 322 at the notch corner
      - 54,706 cells
 
 Records:

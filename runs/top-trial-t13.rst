@@ -62,9 +62,9 @@ iteration alone took 70 minutes, with the machine's memory nearly full
 iteration, within 6 um of the notch's inner corner, and at the north edge
 (y above 750 um), from the router's report of each iteration, against T11::
 
-    T13          28604  5233  4063  656  437
-    T13 corner          686   724
-    T13 north edge        8     5
+    T13          28604  5233  4063  656  437  394  358  348
+    T13 corner          686   724  405  369  340  323  322
+    T13 north edge        8     5    1    0    0    0    0
     T11          33852  4514  3496  665  331  233  199  180  177  172  157
     T11 corner          153   111   34   22   22   22   22   22   20   20
 
@@ -85,7 +85,9 @@ buffers 679 against 750). The cuts of nets to 80 um (review row L21) add
 these buffers on the long nets that leave the junction, so the corner's
 limit must hold through the later repairs, or the cuts must keep out of it.
 
-The route was still running when this record was written, in its sixth
-iteration.
+From the fifth iteration on, nine in ten of the remaining violations lie
+within 6 um of the corner, and the count there stopped falling (322 after
+iteration 7). The route was stopped in its ninth iteration at the end of
+the session, so it has no final count.
 
 Not run: fill, the final database, extraction and sign-off of T13.

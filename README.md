@@ -27,8 +27,9 @@ setup (-21.9 ps, 12 endpoints), FF hold (-4.3 ps, 39 endpoints) and port
 skew (56.6 ps against 47.15 ps), all from its gated counter branches and
 its SM issue inputs (B9g). The top has not yet been built on final views of
 both slices. Its trial on B9's views (T13) ends global route at -1.3 ps with
-no overflow, and its detailed route was stopped in its fourth iteration,
-with the remaining violations gathered at the notch's inner corner. Every
+no overflow, and its detailed route was stopped after eight iterations
+with 348 violations, 322 of them within 6 um of the notch's inner corner
+and none left at the north edge. Every
 miss is listed with its figure in `signoff/pending`. Each figure below names
 the run that made it, and figures that rest on the typical-only SRAM views
 are estimates. The runs B7, B8 and T8 in `runs/signoff.csv` stand for the
@@ -54,7 +55,7 @@ registers (L16).
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9g |
-| Top routing violations | none | 157 after ten router iterations, 114 of them at the north edge's SM pins and 20 at the notch's inner corner | T11 |
+| Top routing violations | none | 348 after eight router iterations, 322 within 6 um of the notch's inner corner and none at the north edge (T11: 157, 114 at the north edge) | T13, T11 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make

@@ -49,9 +49,20 @@ on their paths into the slices, and 2.6 to 16 ps of FF hold there::
     E2 u_xbar_final_4: 151 regs, setup in -45.0, setup out 427.7, hold FF out 6.7
 
 A step that clocks each E2 group later at its clock gate where its
-registers miss setup was written and started on T13's placed database, and
-stopped during its first setup repair to leave memory for T13's detailed
-route. It is not committed.
+registers miss setup, with one delay buffer more than the miss needs, was
+tried on T13's placed database (trial T13u, not committed). After the clock
+tree stage's first setup repair it delayed four of the eight groups::
+
+    cts: u_xbar_final_0 registers clocked later by 3 delay buffers, setup -24.9 ps in and 304.0 ps out
+    cts: u_xbar_final_4 registers clocked later by 5 delay buffers, setup -46.9 ps in and 427.3 ps out
+    cts: after the E2 skew: setup WNS -35.0 ps TNS -252.3 ps at slow, hold WNS -112.7 ps at slow and -87.2 ps at fast, 47969 cells, 0 hold buffers
+
+T13's stage ended at -45.0 ps and -1.04 ns after its hold repair, and the
+trial stood at -35.0 ps and -0.25 ns before its own. The scan inputs of the
+delayed registers then missed hold by up to 46 ps, which the hold repair
+was padding when the session ended. The trial
+did not reach the end of its clock tree stage, so its final figures are
+not known.
 
 Detailed route
 --------------

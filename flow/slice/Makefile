@@ -111,13 +111,23 @@ route: cts
 	  $(call BACKEND_RUN,5_2_route.odb,route,fill,5_3_fill)
 	@ln -sf $(RESULTS)/5_2_route.odb $(WORK)/routed.odb
 
+# The second ECO pass runs in a flow variant of its own, whose file names
+# are those of the first pass. Its first session balances the clock and
+# mends hold; where it finds nothing to mend, the route and the swaps after
+# it pass the database on unchanged.
+ECO2 = $(WORK)/results/asap7/$(LEVEL)/eco2
+ECO2_RUN = env SLICE_STAGE_INPUT=$(1) SLICE_STAGE_OUTPUT=$(2) SLICE_ECO_STATUS=balance.txt \
+  $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/$(3).mk FLOW_VARIANT=eco2 run \
+  RUN_SCRIPT=$(ROOT)/flow/slice/$(4).tcl RUN_LOG_NAME_STEM=$(5)
+PASS_ON = bash -c 'if grep -qx unchanged $(ECO2)/balance.txt; then cp $(1) $(2); else exec "$$@"; fi' pass-on
+
 # Repair the last setup, hold and slew misses on the routed and extracted
 # slice, and route the changed nets globally. A session of its own then
 # routes them in detail and fills the rows again, a third swaps threshold
 # voltages on the extracted route, which keeps every wire, and a fourth
 # adds the grid's jumpers to the rails beside the macros. Each key follows
 # the one before, so that a change to a later session reruns that session
-# alone.
+# alone. A second pass follows (see ECO2 above).
 eco: route
 	@$(STAGE) eco-repair $(RESULTS)/5_4_eco_repair.odb $(STAMPS)/fill.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
 	  $(call BACKEND_RUN,5_3_fill.odb,eco,eco,5_4_eco_repair)
@@ -127,6 +137,15 @@ eco: route
 	  $(call BACKEND_RUN,5_4_eco.odb,eco_vt,eco_vt,5_4_eco_vt)
 	@$(STAGE) eco-grid $(RESULTS)/5_4_eco_grid.odb $(STAMPS)/eco-vt.key $(ROOT)/flow/slice/eco_grid.tcl -- \
 	  $(call BACKEND_RUN,5_4_eco_vt.odb,eco,eco_grid,5_4_eco_grid)
+	@$(STAGE) eco2-repair $(ECO2)/5_4_eco_repair.odb $(STAMPS)/eco-grid.key $(BACKEND) \
+	  $(addprefix $(ROOT)/flow/slice/,eco_balance.tcl fastroute.tcl cts.mk route.mk eco.mk eco_balance.mk) -- \
+	  $(call ECO2_RUN,../base/5_4_eco_grid.odb,5_4_eco_repair.odb,eco_balance,eco_balance,5_4_eco_repair)
+	@$(STAGE) eco2 $(ECO2)/5_4_eco.odb $(STAMPS)/eco2-repair.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_metal.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
+	  $(call PASS_ON,$(ECO2)/5_4_eco_repair.odb,$(ECO2)/5_4_eco.odb) \
+	  $(call ECO2_RUN,5_4_eco_repair.odb,5_4_eco.odb,eco,eco_metal,5_4_eco)
+	@$(STAGE) eco2-vt $(ECO2)/5_4_eco_vt.odb $(STAMPS)/eco2.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_vt.tcl fastroute.tcl cts.mk route.mk eco.mk eco_vt.mk) -- \
+	  $(call PASS_ON,$(ECO2)/5_4_eco.odb,$(ECO2)/5_4_eco_vt.odb) \
+	  $(call ECO2_RUN,5_4_eco.odb,5_4_eco_vt.odb,eco_vt,eco_vt,5_4_eco_vt)
 
 # Write the final database with its parasitics, then time it in each mode at
 # slow and fast, and the clock pins at typical.
@@ -134,8 +153,8 @@ FINAL_SETTINGS = $(addprefix $(ROOT)/flow/slice/,cts.mk route.mk finish.mk)
 FINAL_REPORT = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/finish.mk run RUN_SCRIPT=$(ROOT)/flow/slice/report_modes.tcl
 
 final: eco
-	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco-grid.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
-	  $(call BACKEND_RUN,5_4_eco_grid.odb,finish,finish,6_final)
+	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco2-vt.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
+	  $(call BACKEND_RUN,../eco2/5_4_eco_vt.odb,finish,finish,6_final)
 	@set -e; for mode in func shift; do \
 	  $(STAGE) final-$$mode $(WORK)/final_$$mode.rpt $(STAMPS)/final.key $(ROOT)/flow/slice/report_modes.tcl $(FINAL_SETTINGS) $(CONSTRAINTS) -- \
 	    env SLICE_MODE=$$mode SLICE_MODE_SDC=$(ROOT)/flow/constraints/rlq_slice_$$mode.sdc SLICE_REPORT=$(WORK)/final_$$mode.rpt \

@@ -83,7 +83,7 @@ pdn: floorplan
 
 place: pdn
 	@$(STAGE) place $(BUILD)/4_place.odb $(BUILD)/3_pdn.odb $(LIBRARIES) $(CONSTRAINTS) \
-	  $(TOP_DIR)/place.tcl $(TOP_DIR)/scan.tcl $(PROJECT_DIR)/flow/slice/scan_chains.tcl -- \
+	  $(TOP_DIR)/place.tcl $(TOP_DIR)/corner.tcl $(TOP_DIR)/scan.tcl $(PROJECT_DIR)/flow/slice/scan_chains.tcl -- \
 	  $(OPENROAD) $(TOP_DIR)/place.tcl $(BUILD)/logs/4_place.log
 	@cat $(STAMPS)/times.txt
 
@@ -99,7 +99,7 @@ ROUTE_END_ITER ?= 10
 ROUTE_ANTENNA_ROUNDS ?= 1
 ROUTE_ANTENNA_END_ITER ?= 3
 SLICE_CORNER_LIBS = $(foreach corner,slow fast,$(SLICE_N_VIEWS)/rlq_slice_n_$(corner).lib $(SLICE_E_VIEWS)/rlq_slice_e_$(corner).lib)
-BACKEND = $(TOP_DIR)/load.tcl $(TOP_DIR)/repair.sdc $(CONSTRAINTS) $(SLICE_LEFS) $(SLICE_CORNER_LIBS)
+BACKEND = $(TOP_DIR)/load.tcl $(TOP_DIR)/corner.tcl $(TOP_DIR)/repair.sdc $(CONSTRAINTS) $(SLICE_LEFS) $(SLICE_CORNER_LIBS)
 BACKEND_RUN = env TOP_STAGE_INPUT=$(1) ROUTE_THREADS=$(ROUTE_THREADS) GRT_HOLD_REPAIR=$(GRT_HOLD_REPAIR) \
   ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) ROUTE_ANTENNA_END_ITER=$(ROUTE_ANTENNA_END_ITER) $(OPENROAD) $(TOP_DIR)/$(2).tcl $(BUILD)/logs/$(3).log
 

@@ -274,7 +274,7 @@ puts "cts: $trunk_leaves leaf buffers added for registers on the trunk"
 # Legalize the trees
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Balance the branches of the register tree
@@ -407,7 +407,7 @@ while {1} {
 }
 puts [format "cts: %d late registers in %d groups fed from the register tree's root, %d idle tree buffers removed" \
   [llength $late_pins] [dict size $late_groups] $removed]
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Delay the early leaves of the register tree
@@ -471,7 +471,7 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {inst count} $counts {
     delay_chain [$inst findITerm A] $count
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 
   # Measure the delay of one buffer from the leaves' shift
@@ -508,7 +508,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {[dict size $added] == 0} {
     break
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   set after [branch_means slow]
   set measured {}
@@ -558,7 +558,7 @@ foreach pin $slices {
 }
 
 # Legalize the feeds
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Delay the register tree if a feed cannot be early enough
@@ -573,7 +573,7 @@ if {$late > 0.0} {
       delay_chain $iterm $count
     }
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   puts [format "cts: register tree delayed by %d buffers, since a slice came %.1f ps late" $count $late]
 }
@@ -616,7 +616,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {[dict size $added] == 0} {
     break
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 
   # Measure the delay of one buffer on each feed from this round's additions
@@ -665,7 +665,7 @@ repair_design -max_wire_length 80
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -43,7 +43,7 @@ report_stage "grt: before repair"
 # against the estimate's 56 ps. The error grows with the square of the length.
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 80
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt {*}$grt_args
 estimate_wires
 # Buffer removal would undo the cuts to 80 um on the critical nets.
@@ -52,7 +52,7 @@ if {$::env(GRT_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 }
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt {*}$grt_args
 global_connect
 estimate_wires

@@ -4,6 +4,7 @@ set platform_dir /opt/orfs/flow/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set build_dir $::env(BUILD)
 set top_dir [file dirname [info script]]
+source $top_dir/corner.tcl
 
 # Read the stage's input database
 read_db $build_dir/$::env(TOP_STAGE_INPUT)

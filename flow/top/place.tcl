@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] corner.tcl]
 read_db $build_dir/3_pdn.odb
 read_sdc flow/constraints/rlq_top_func.sdc
 set block [ord::get_db_block]
@@ -346,6 +347,9 @@ create_blockage -region [list [expr {$corner_x - $corner_reach}] $corner_y \
 create_blockage -region [list $corner_x [expr {$corner_y - $corner_reach}] \
   [expr {$corner_x + $corner_reach}] $corner_y] -max_density $corner_density
 
+# Keep the rows just above the corner free for good (see corner.tcl)
+corner_guard_block $block
+
 # Return the share of a window's row area taken by cells, in percent
 proc window_density {x0 y0 x1 y1} {
   global block
@@ -422,8 +426,7 @@ global_connect
 # Nets are cut to 80 um, as at global route.
 estimate_parasitics -placement
 repair_design -max_wire_length 80
-detailed_placement
-
+legalize
 # Repair setup
 # SLVT stays held back, so the repair buffers, sizes and restructures in LVT.
 set start [clock seconds]
@@ -433,7 +436,7 @@ puts "Setup repair: [expr {[clock seconds] - $start}] s"
 report_design_area
 
 # Place in detail
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -121,13 +121,22 @@ ECO2_RUN = env SLICE_STAGE_INPUT=$(1) SLICE_STAGE_OUTPUT=$(2) SLICE_ECO_STATUS=b
   RUN_SCRIPT=$(ROOT)/flow/slice/$(4).tcl RUN_LOG_NAME_STEM=$(5)
 PASS_ON = bash -c 'if grep -qx unchanged $(ECO2)/balance.txt; then cp $(1) $(2); else exec "$$@"; fi' pass-on
 
+# A third pass in the same form, with the settings of eco_touchup.mk, mends
+# only what still fails after the second pass's route. Its first session
+# names the second pass's cells after that pass (eco_names.tcl).
+ECO3 = $(WORK)/results/asap7/$(LEVEL)/eco3
+ECO_RUN = env SLICE_STAGE_INPUT=$(2) SLICE_STAGE_OUTPUT=$(3) SLICE_ECO_STATUS=balance.txt \
+  $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/$(4).mk FLOW_VARIANT=$(1) run \
+  RUN_SCRIPT=$(ROOT)/flow/slice/$(5).tcl RUN_LOG_NAME_STEM=$(6)
+PASS_ON_IN = bash -c 'if grep -qx unchanged $(1)/balance.txt; then cp $(2) $(3); else exec "$$@"; fi' pass-on
+
 # Repair the last setup, hold and slew misses on the routed and extracted
 # slice, and route the changed nets globally. A session of its own then
 # routes them in detail and fills the rows again, a third swaps threshold
 # voltages on the extracted route, which keeps every wire, and a fourth
 # adds the grid's jumpers to the rails beside the macros. Each key follows
 # the one before, so that a change to a later session reruns that session
-# alone. A second pass follows (see ECO2 above).
+# alone. A second and a third pass follow (see ECO2 and ECO3 above).
 eco: route
 	@$(STAGE) eco-repair $(RESULTS)/5_4_eco_repair.odb $(STAMPS)/fill.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
 	  $(call BACKEND_RUN,5_3_fill.odb,eco,eco,5_4_eco_repair)
@@ -146,6 +155,17 @@ eco: route
 	@$(STAGE) eco2-vt $(ECO2)/5_4_eco_vt.odb $(STAMPS)/eco2.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_vt.tcl fastroute.tcl cts.mk route.mk eco.mk eco_vt.mk) -- \
 	  $(call PASS_ON,$(ECO2)/5_4_eco.odb,$(ECO2)/5_4_eco_vt.odb) \
 	  $(call ECO2_RUN,5_4_eco.odb,5_4_eco_vt.odb,eco_vt,eco_vt,5_4_eco_vt)
+	@$(STAGE) eco3-names $(ECO3)/5_4_eco_named.odb $(STAMPS)/eco2-vt.key $(ROOT)/flow/slice/eco_names.tcl -- \
+	  env SLICE_ECO_PASS_NAME=eco2 $(call ECO_RUN,eco3,../eco2/5_4_eco_vt.odb,5_4_eco_named.odb,eco_touchup,eco_names,5_4_eco_named)
+	@$(STAGE) eco3-repair $(ECO3)/5_4_eco_repair.odb $(STAMPS)/eco3-names.key $(BACKEND) \
+	  $(addprefix $(ROOT)/flow/slice/,eco_balance.tcl fastroute.tcl cts.mk route.mk eco.mk eco_balance.mk eco_touchup.mk) -- \
+	  $(call ECO_RUN,eco3,5_4_eco_named.odb,5_4_eco_repair.odb,eco_touchup,eco_balance,5_4_eco_repair)
+	@$(STAGE) eco3 $(ECO3)/5_4_eco.odb $(STAMPS)/eco3-repair.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_metal.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
+	  $(call PASS_ON_IN,$(ECO3),$(ECO3)/5_4_eco_repair.odb,$(ECO3)/5_4_eco.odb) \
+	  $(call ECO_RUN,eco3,5_4_eco_repair.odb,5_4_eco.odb,eco,eco_metal,5_4_eco)
+	@$(STAGE) eco3-vt $(ECO3)/5_4_eco_vt.odb $(STAMPS)/eco3.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_vt.tcl fastroute.tcl cts.mk route.mk eco.mk eco_vt.mk) -- \
+	  $(call PASS_ON_IN,$(ECO3),$(ECO3)/5_4_eco.odb,$(ECO3)/5_4_eco_vt.odb) \
+	  $(call ECO_RUN,eco3,5_4_eco.odb,5_4_eco_vt.odb,eco_vt,eco_vt,5_4_eco_vt)
 
 # Write the final database with its parasitics, then time it in each mode at
 # slow and fast, and the clock pins at typical.
@@ -153,8 +173,8 @@ FINAL_SETTINGS = $(addprefix $(ROOT)/flow/slice/,cts.mk route.mk finish.mk)
 FINAL_REPORT = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/finish.mk run RUN_SCRIPT=$(ROOT)/flow/slice/report_modes.tcl
 
 final: eco
-	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco2-vt.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
-	  $(call BACKEND_RUN,../eco2/5_4_eco_vt.odb,finish,finish,6_final)
+	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco3-vt.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
+	  $(call BACKEND_RUN,../eco3/5_4_eco_vt.odb,finish,finish,6_final)
 	@set -e; for mode in func shift; do \
 	  $(STAGE) final-$$mode $(WORK)/final_$$mode.rpt $(STAMPS)/final.key $(ROOT)/flow/slice/report_modes.tcl $(FINAL_SETTINGS) $(CONSTRAINTS) -- \
 	    env SLICE_MODE=$$mode SLICE_MODE_SDC=$(ROOT)/flow/constraints/rlq_slice_$$mode.sdc SLICE_REPORT=$(WORK)/final_$$mode.rpt \

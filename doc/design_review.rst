@@ -8,7 +8,7 @@ M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
 the same way. L7 to L9 were found by the top's first run to GDS, L10 to
-L18 by the first full sign-off of every level, and L19 to L22 by the runs
+L18 by the first full sign-off of every level, and L19 to L24 by the runs
 that followed it.
 
 The last column names what shows the fix: a testbench run, one of the two
@@ -444,3 +444,26 @@ project's scripts.
      - An ECO stage on the routed slice gives each such rail an M3 jumper to
        the next rail of its net.
      - run B9g (sign-off IR check)
+   * - L23
+     - The slice's tree stage balances the clock at the clock gates' inputs
+       and not in the subtrees below them. B9g east clocked the counters of
+       groups 20 and 21 at 256.6 ps at SS against a mean of 313.2 ps, which
+       broke the port skew limit (56.6 ps against 47.15 ps) and setup into
+       them (-21.9 ps).
+     - serious
+     - A second ECO pass on the routed slice puts delay cells on the clock
+       pins of the gates whose registers lie below the port skew floor or
+       miss setup, while the setup out of those registers keeps its margin,
+       then mends hold by a timed delay cell on each short path's data pin.
+     - runs B9h and B9i (sign-off: north passes, east's port skew and
+       setup pass and its FF hold misses by 5.8 ps in B9h)
+   * - L24
+     - The placement's partial blockages at the notch's inner corner held
+       its rows only through global placement; the later repairs' buffers
+       refilled the corner, and T13's detailed route stalled with 322 of
+       its 348 violations within 6 um of it.
+     - serious
+     - The top's stages legalize through a corner guard: hard placement
+       blockages between the taps over the 4 um above the corner, and 12
+       sites of padding for each cell within 8 um of it.
+     - run T14

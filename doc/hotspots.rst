@@ -227,6 +227,18 @@ Routing
      - Within 5 um of the corner, 44% of the row area above it and 22%
        beside it taken, about sixty cells in the 2 x 3 um spot
      - Within 6 um, 24% above and 14% beside after global placement
+   * - A corner guard at every legalization after global placement: hard
+       placement blockages between the taps over the 4 um above the corner,
+       and 12 sites of padding a side for each cell within 8 um of it
+     - Top, notch inner corner
+     - ``flow/top/corner.tcl``
+     - T13
+     - T14
+     - Within 6 um, 56% above and 38% beside at global route, from the
+       repair buffers of the 80 um net cuts; 322 of 348 violations within
+       6 um of the corner after seven iterations
+     - Within 6 um, 22% above and 25% beside at global route, and none of
+       the rows within 4 um above; not yet confirmed by a detailed route
 
 The slice's first detailed routes spent their violations beside the cell
 pins on M2 while global routing showed no overflow, which placed the cause in
@@ -253,6 +265,17 @@ edge. The power grid stage now moves each SM pin within 0.3 um of such a
 strap to the nearest free M5 track, 355 of the 1,624 north pins in T12a,
 and its port buffer follows it at placement. T12a has been through global
 route only, so the move is not yet confirmed by a detailed route.
+
+The partial blockages held the corner only while global placement ran.
+Every later repair placed its buffers freely, and once T12 cut the long
+nets to 80 um, T13's global-route database held twice T11's repair buffer
+area in a 42 um box about the corner and its route stalled there again
+(322 of 348 violations after seven iterations). The corner guard keeps the
+limit through every stage: each legalization pads the cells near the
+corner, and the hard blockages above it run between the row's taps and end
+caps, which is what stopped the keep-out of row L7. T14 held the rows within
+6 um of the corner to 22% and 25% at global route, below T11's 38%, and its
+detailed route did not reach its second iteration (see its record).
 
 The grid's DRC fix has been checked on four windows only. The sign-off DRC of
 the committed grid has not run. The 2,952 'M5 may not bend' markers of T8 at

@@ -370,6 +370,27 @@ each run gives the tool's own lines, the cause and what followed.
      - 348 router violations after iteration 7, 322 at the notch corner
      - 54,706 cells
 
+   * - B9h
+     - ``rlq_slice-n`` and ``rlq_slice-e`` of B9g with the second ECO pass
+       (clock balance at the gates, hold)
+     - sign-off: north SIGNOFF PASS, east fails on FF hold
+     - +5.1 (north), +0.2 (east)
+     - 0.00 (both)
+     - +2.6 (north), -5.8 (east, FF, 2 endpoints)
+     - 0
+     - 0 (both)
+     - 18,333 die, 4,277.7 (north) and 4,325.9 (east) cells
+   * - T14
+     - ``rlq_top`` on B9g's views, with the notch corner guard
+     - global route; detailed route stopped twice, once in its first and
+       once in its second iteration
+     - -0.1 (clock tree), -4.6 (global route)
+     - -0.009 (global route)
+     - +7.8 (SS), +4.8 (FF), global route
+     - 0
+     - 29,778 router violations after iteration 0
+     - 53,846 cells
+
 Records:
 
 * S1, P1, P2, P3: `Slice synthesis, the group count and placement <slice-first-placement.rst>`_
@@ -387,10 +408,12 @@ Records:
 * B7, B8: `Slice metal ECO <slice-eco.rst>`_
 * T9, T10: `Top with routed slice views and the new grid <top-routed-second.rst>`_
 * G1 to G5: `Top grid for the bump sources <top-grid-second.rst>`_
-* N1, N2: `Scan and memory BIST on the final netlists <netlist-sims.rst>`_
+* N1 to N4: `Scan and memory BIST on the final netlists <netlist-sims.rst>`_
 * W4, W5: `Virus to sustained power on the whole block <power-ratio-block.rst>`_
 * B9: `Slices with the gated counters <slice-third-pass.rst>`_
 * T11: `Top with the notch corner thinned out <top-routed-third.rst>`_
 * T12a, T12b: `Top trials on the late-register feeds <top-trial-t12.rst>`_
 * B9g: `Grid jumpers beside the slice macros <slice-grid-jumpers.rst>`_
 * T13: `Top trial on B9's views <top-trial-t13.rst>`_
+* B9h, B9i: `Second and third ECO passes: clock balance and hold <slice-clock-balance.rst>`_
+* T14: `Top trial with the notch corner guard <top-trial-t14.rst>`_

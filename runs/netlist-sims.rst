@@ -164,9 +164,30 @@ scan check and the four-state reset check ran on its final netlist
    scan: SCAN PASS: 8 chains
    reset: RESET PASS: 3090 samples of the control outputs, 500 clk cycles after reset
 
-The east slice and the top of the current RTL have no final database yet,
-so neither check and no memory BIST run has been repeated on them, and N1
+The east slice and the top of the current RTL had no final database yet,
+so neither check and no memory BIST run was repeated on them in N3, and N1
 and N2 above stand for the earlier netlists.
+
+Both slices of B9h (N4)
+-----------------------
+
+B9h is the second ECO pass on both slices (see the clock balance record).
+The scan check and the four-state reset check ran on the final netlist of
+each (``build/rlq_slice-n/6_final.odb`` and ``build/rlq_slice-e/6_final.odb``,
+flow of commit ``7180e71``)::
+
+   north: scan: capture 4: 586 flip-flops took D, 4127 held with their clock gated, 0 unknown
+   north: scan: SCAN PASS: 8 chains
+   north: reset: RESET PASS: 3090 samples of the control outputs, 500 clk cycles after reset
+   east:  scan: capture 4: 659 flip-flops took D, 3956 held with their clock gated, 98 unknown
+   east:  scan: SCAN PASS: 8 chains
+   east:  reset: RESET PASS: 3090 samples of the control outputs, 500 clk cycles after reset
+
+North's B9i netlist differs from B9h's only in the names of the second
+pass's cells, and the checks were not run on it again. East's capture 4
+leaves 98 flip-flops unknown, against none on north; the check passes, and
+where the unknowns come from was not looked into. No memory BIST run has
+been repeated on the current RTL's final netlists.
 
 Hand-off views
 --------------

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # Layout picture from instance boxes
 #
-# layout_picture.py BOXES OUT.png [WIDTH]: macros in grey, standard cells
-# coloured by the unit that they belong to, so the floorplan can be read.
+# layout_picture.py BOXES OUT.png [WIDTH [X0 Y0 X1 Y1]]: macros in grey,
+# standard cells coloured by the unit that they belong to, so the floorplan
+# can be read. A window in database units draws that part of the die alone.
 import struct
 import sys
 import zlib
@@ -49,10 +50,11 @@ def colour_of(name):
 
 
 def main():
-    if len(sys.argv) < 3:
-        raise SystemExit("usage: layout_picture.py BOXES OUT.png [WIDTH]")
+    if len(sys.argv) not in (3, 4, 8):
+        raise SystemExit("usage: layout_picture.py BOXES OUT.png [WIDTH [X0 Y0 X1 Y1]]")
     boxes_file, out_file = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 600
+    window = [int(value) for value in sys.argv[4:8]] if len(sys.argv) == 8 else None
 
     # read the boxes
     die = None
@@ -66,6 +68,10 @@ def main():
                 items.append((fields[0], [int(value) for value in fields[1:5]], fields[5]))
     if die is None or not items:
         raise SystemExit(f"layout_picture: no die or no instances in {boxes_file}")
+    if window is not None:
+        if window[2] <= window[0] or window[3] <= window[1]:
+            raise SystemExit(f"layout_picture: empty window {window}")
+        die = window
 
     # draw macros first, then cells
     scale = width / (die[2] - die[0])
@@ -75,11 +81,12 @@ def main():
         for item_kind, box, name in items:
             if item_kind != kind:
                 continue
-            x0 = int((box[0] - die[0]) * scale)
-            x1 = max(x0 + 1, int((box[2] - die[0]) * scale))
-            y0 = height - max(1, int((box[3] - die[1]) * scale))
-            y1 = height - int((box[1] - die[1]) * scale)
-            y1 = max(y0 + 1, y1)
+            if box[2] <= die[0] or box[0] >= die[2] or box[3] <= die[1] or box[1] >= die[3]:
+                continue
+            x0 = max(0, int((box[0] - die[0]) * scale))
+            x1 = min(width, max(x0 + 1, int((box[2] - die[0]) * scale)))
+            y0 = max(0, height - max(1, int((box[3] - die[1]) * scale)))
+            y1 = min(height, max(y0 + 1, height - int((box[1] - die[1]) * scale)))
             image[y0:y1, x0:x1] = MACRO if kind == "macro" else colour_of(name)
 
     # frame the die

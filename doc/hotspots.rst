@@ -234,11 +234,11 @@ Routing
      - ``flow/top/corner.tcl``
      - T13
      - T14
-     - Within 6 um, 56% above and 38% beside at global route, from the
+     - Within 6 um, 51% above and 34% beside at global route, from the
        repair buffers of the 80 um net cuts; 322 of 348 violations within
        6 um of the corner after seven iterations
-     - Within 6 um, 22% above and 25% beside at global route, and none of
-       the rows within 4 um above; not yet confirmed by a detailed route
+     - Within 6 um, 18% above and 27% beside at global route, and none of
+       the rows within 3 um above; not yet confirmed by a detailed route
 
 The slice's first detailed routes spent their violations beside the cell
 pins on M2 while global routing showed no overflow, which placed the cause in
@@ -274,8 +274,9 @@ area in a 42 um box about the corner and its route stalled there again
 limit through every stage: each legalization pads the cells near the
 corner, and the hard blockages above it run between the row's taps and end
 caps, which is what stopped the keep-out of row L7. T14 held the rows within
-6 um of the corner to 22% and 25% at global route, below T11's 38%, and its
-detailed route did not reach its second iteration (see its record).
+6 um of the corner to 18% above and 27% beside at global route, against
+T11's 37% and 22% (``scripts/corner_rows.tcl``), and its detailed route did
+not get past its second iteration (see its record).
 
 The grid's DRC fix has been checked on four windows only. The sign-off DRC of
 the committed grid has not run. The 2,952 'M5 may not bend' markers of T8 at

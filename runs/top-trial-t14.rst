@@ -13,22 +13,32 @@ top must be built once more on their final views.
 Corner rows
 -----------
 
-The share of row area taken by cells near the corner (370.6, 562.2) um,
-read from each stage's database with a window script (above: the rows over
-the corner, 2 x R wide; beside: the rows right of the notch's vertical
-edge, R wide)::
+The share of row area taken by cells near the notch's inner corner, from
+``scripts/corner_rows.tcl`` on each stage's database (above: the rows over
+the corner, 2 x R wide and R high; beside: the rows right of the notch's
+vertical edge, R wide and R high)::
 
     run   stage            within 3 um above/beside   within 6 um above/beside
-    T11   global route     28% / 35%                  38% / 21%
-    T13   global route     68% / 82%                  56% / 38%
-    T14   clock tree        0% / 23%                  23% / 26%
-    T14   global route      0% / 23%                  22% / 25%
+    T10   global route     59% / 31%                  56% / 35%
+    T11   global route     35% / 34%                  37% / 22%
+    T13   placement        44% / 46%                  42% / 29%
+    T13   global route     60% / 63%                  51% / 34%
+    T14   placement         0% / 24%                  15% / 25%
+    T14   clock tree        0% / 30%                  18% / 27%
+    T14   global route      0% / 28%                  18% / 27%
 
-T11's route left 20 violations at the corner and T13's 322 (see their
-records). T14 holds the corner thinner than T11 through every stage, which
-T13 did only during global placement. The pictures show a 40 um window
-centred on the corner at global route, T13 left and T14 right, with the
-notch's two slices outside the window's lower left quarter:
+T11's route left 20 violations at the corner, and T10's and T13's 370 and
+322 (see their records). T14 keeps the rows above the corner thinner than
+T11 at every stage, and the rows beside it at about T11's level. T13's
+partial blockages held the corner during global placement alone. The guard
+applied on its own to T13's global-route database gives 26% above and 35%
+beside within 6 um.
+
+The pictures show a 40 um window
+about the corner at global route (``scripts/layout_picture.py`` with a
+window), T13 left and T14 right; the empty lower left quarter is the
+notch, and the colours are the top's units (ingress orange, crossbar red, final
+crossbar stage purple, request merge blue, other cells grey):
 
 .. image:: img/top_corner_t13_grt.png
    :width: 45%

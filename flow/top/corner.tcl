@@ -3,18 +3,18 @@
 # The return lanes, the ingress entries and the crossbar converge on the
 # notch's inner corner, and the detailed route clears the corner only where
 # its rows stay thin through every repair. Run T11, whose route left 20
-# violations there, held 28% of the rows within 3 um above the corner and
-# 38% within 6 um after global routing. T10 and T13 held 65 to 68% and 56%,
+# violations there, held 35% of the rows within 3 um above the corner and
+# 37% within 6 um at global route. T10 and T13 held 59 to 60% and 51 to 56%,
 # and their routes stalled with 370 and 322 violations at the corner. In
 # T13 the repair buffers of the later stages refilled the corner after the
-# placement's partial blockages were gone.
+# placement's partial blockages were gone (scripts/corner_rows.tcl).
 #
 # The guard keeps the rows within 4 um above the corner free by hard
 # placement blockages between the taps and end caps, and gives each movable
 # cell within 8 um of the corner 12 sites of padding a side at every
 # legalization. On T13's global-route database this took the rows within
-# 6 um above the corner from 56% to 25% and beside it from 38% to 36%, and
-# moved no cell more than 20 um. Padding lasts for one placer call only, so
+# 6 um above the corner from 51% to 26% and beside it from 34% to 35%, and
+# moved no cell more than 19 um. Padding lasts for one placer call only, so
 # each stage legalizes through this file.
 
 set corner_guard_block 4.0

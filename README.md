@@ -33,8 +33,8 @@ first iteration when the session ended, so east has no B9i database. The
 top has not yet been built on final views of both slices. Its trial with
 the notch corner guard (T14, on B9g's views) ends its clock tree stage at
 -0.1 ps and global route at -4.6 ps with no overflow, with the rows within
-6 um of the corner at 22% and 25% (T13: 56% and 38%); its detailed route
-did not get past its second iteration. Every miss is listed with its figure
+6 um of the corner at 18% above and 27% beside it (T13: 51% and 34%); its
+detailed route did not get past its second iteration. Every miss is listed with its figure
 in `signoff/pending`. Each figure below names the run that made it, and
 figures that rest on the typical-only SRAM views are estimates. The runs
 B7, B8 and T8 in `runs/signoff.csv` stand for the RTL before the counter

@@ -124,9 +124,9 @@ North passed through unchanged apart from the cells' names::
 
 North B9i passed its full sign-off again (SIGNOFF PASS, 28 checks), with
 the same figures as B9h. East's third-pass route of its two nets had 473
-violations after its first iteration (the second pass's route had 1,404
-after its first, for 712 nets), and was still running in its second
-iteration when the session ended, so east has no B9i database, sign-off or
+violations after each of its first two iterations (the second pass's route
+had 1,404 after its first, for 712 nets), and was stopped in its third
+iteration at the session's end, so east has no B9i database, sign-off or
 netlist check. The router's first iterations keep every wire that it did
 not lay itself, so a small ECO on this slice still takes the four or five
 whole-die iterations (20 to 35 minutes each) that the larger ones took.

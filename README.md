@@ -28,8 +28,9 @@ commit `7180e71`), passes setup (+0.2 ps), port skew (45.3 ps against
 47.15 ps), IR drop, DRC and LVS, and misses FF hold by 5.8 ps at two
 return-buffer entries, which its route moved. A third ECO pass that mends
 what still fails is in the flow: its repair took those two endpoints to
-+1.7 ps, and its route of two nets had 473 router violations after its
-first iteration when the session ended, so east has no B9i database. The
++1.7 ps, and its route of two nets, with 473 router violations after each
+of its first two iterations, was stopped in its third, so east has no B9i
+database. The
 top has not yet been built on final views of both slices. Its trial with
 the notch corner guard (T14, on B9g's views) ends its clock tree stage at
 -0.1 ps and global route at -4.6 ps with no overflow, with the rows within

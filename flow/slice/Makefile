@@ -136,7 +136,9 @@ PASS_ON_IN = bash -c 'if grep -qx unchanged $(1)/balance.txt; then cp $(2) $(3);
 # voltages on the extracted route, which keeps every wire, and a fourth
 # adds the grid's jumpers to the rails beside the macros. Each key follows
 # the one before, so that a change to a later session reruns that session
-# alone. A second and a third pass follow (see ECO2 and ECO3 above).
+# alone. A second and a third pass follow (see ECO2 and ECO3 above). The
+# third ends with threshold swaps on the clock branches of any register
+# whose hold its route leaves short (eco_clock.tcl), which keep every wire.
 eco: route
 	@$(STAGE) eco-repair $(RESULTS)/5_4_eco_repair.odb $(STAMPS)/fill.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco.tcl fastroute.tcl cts.mk route.mk eco.mk) -- \
 	  $(call BACKEND_RUN,5_3_fill.odb,eco,eco,5_4_eco_repair)
@@ -166,6 +168,9 @@ eco: route
 	@$(STAGE) eco3-vt $(ECO3)/5_4_eco_vt.odb $(STAMPS)/eco3.key $(BACKEND) $(addprefix $(ROOT)/flow/slice/,eco_vt.tcl fastroute.tcl cts.mk route.mk eco.mk eco_vt.mk) -- \
 	  $(call PASS_ON_IN,$(ECO3),$(ECO3)/5_4_eco.odb,$(ECO3)/5_4_eco_vt.odb) \
 	  $(call ECO_RUN,eco3,5_4_eco.odb,5_4_eco_vt.odb,eco_vt,eco_vt,5_4_eco_vt)
+	@$(STAGE) eco3-clock $(ECO3)/5_4_eco_clock.odb $(STAMPS)/eco3-vt.key $(BACKEND) \
+	  $(addprefix $(ROOT)/flow/slice/,eco_clock.tcl fastroute.tcl cts.mk route.mk eco.mk eco_vt.mk eco_clock.mk) -- \
+	  $(call ECO_RUN,eco3,5_4_eco_vt.odb,5_4_eco_clock.odb,eco_clock,eco_clock,5_4_eco_clock)
 
 # Write the final database with its parasitics, then time it in each mode at
 # slow and fast, and the clock pins at typical.
@@ -173,8 +178,8 @@ FINAL_SETTINGS = $(addprefix $(ROOT)/flow/slice/,cts.mk route.mk finish.mk)
 FINAL_REPORT = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/finish.mk run RUN_SCRIPT=$(ROOT)/flow/slice/report_modes.tcl
 
 final: eco
-	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco3-vt.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
-	  $(call BACKEND_RUN,../eco3/5_4_eco_vt.odb,finish,finish,6_final)
+	@$(STAGE) final $(RESULTS)/6_final.odb $(STAMPS)/eco3-clock.key $(BACKEND) $(ROOT)/flow/slice/finish.tcl $(FINAL_SETTINGS) -- \
+	  $(call BACKEND_RUN,../eco3/5_4_eco_clock.odb,finish,finish,6_final)
 	@set -e; for mode in func shift; do \
 	  $(STAGE) final-$$mode $(WORK)/final_$$mode.rpt $(STAMPS)/final.key $(ROOT)/flow/slice/report_modes.tcl $(FINAL_SETTINGS) $(CONSTRAINTS) -- \
 	    env SLICE_MODE=$$mode SLICE_MODE_SDC=$(ROOT)/flow/constraints/rlq_slice_$$mode.sdc SLICE_REPORT=$(WORK)/final_$$mode.rpt \

@@ -3,7 +3,8 @@
 #
 # layout_picture.py BOXES OUT.png [WIDTH [X0 Y0 X1 Y1]]: macros in grey,
 # standard cells coloured by the unit that they belong to, so the floorplan
-# can be read. A window in database units draws that part of the die alone.
+# can be read, and hold cells (named hold*) in black, so that a band of them
+# shows. A window in database units draws that part of the die alone.
 import struct
 import sys
 import zlib
@@ -24,6 +25,7 @@ UNIT_COLOURS = [
     ("u_req_merge", (40, 120, 200)),
     ("u_reg", (200, 200, 60)),
 ]
+HOLD = (0, 0, 0)
 OTHER = (90, 90, 90)
 MACRO = (150, 150, 150)
 BACKGROUND = (255, 255, 255)
@@ -43,6 +45,8 @@ def write_png(path, image):
 
 
 def colour_of(name):
+    if name.startswith("hold"):
+        return HOLD
     for part, colour in UNIT_COLOURS:
         if part in name:
             return colour

@@ -21,6 +21,19 @@ set corner_guard_block 4.0
 set corner_guard_reach 8.0
 set corner_guard_padding 12
 
+# The guard moved T14's hot spot 5 to 15 um west of the corner, into the
+# rows along the notch's top edge. There the link return ports' input
+# buffers, capture registers and 625 hold cells (two HB4xp67 a bit on most
+# inputs, for the OCV derates on the 680 ps tree) filled the 6 um above the
+# edge to 91 to 98% of the row area over 50 um, against 55 to 70% elsewhere,
+# and T14's route still had 139 of its 179 violations there after its
+# seventh iteration. Each movable cell in the band along the edge gets two
+# sites of padding a side at every legalization, so that the legalizer
+# spreads the band into the thinner rows above it.
+set corner_guard_band_length 70.0
+set corner_guard_band_height 6.0
+set corner_guard_band_padding 2
+
 # Return the notch's inner corner in database units
 proc corner_guard_point {block} {
   set notch [[lindex [$block getObstructions] 0] getBBox]
@@ -120,18 +133,46 @@ proc corner_guard_cells {block} {
   return $cells
 }
 
-# Legalize with the corner's cells padded
+# List the movable cells in the band along the notch's top edge, west of
+# the corner, that are not within the corner's own reach
+proc corner_guard_band_cells {block corner_cells} {
+  global corner_guard_band_length corner_guard_band_height
+  lassign [corner_guard_point $block] x y
+  set x0 [expr {$x - [ord::microns_to_dbu $corner_guard_band_length]}]
+  set y1 [expr {$y + [ord::microns_to_dbu $corner_guard_band_height]}]
+  set skip [dict create]
+  foreach inst $corner_cells {
+    dict set skip $inst 1
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $skip $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x && [$box yMax] > $y && [$box yMin] < $y1} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Legalize with the corner's cells and the edge band's cells padded
 proc legalize {args} {
-  global corner_guard_padding
+  global corner_guard_padding corner_guard_band_padding
   set block [ord::get_db_block]
   corner_guard_block $block
   set cells [corner_guard_cells $block]
+  set band [corner_guard_band_cells $block $cells]
   foreach inst $cells {
     dpl::set_padding_inst $inst $corner_guard_padding $corner_guard_padding
   }
+  foreach inst $band {
+    dpl::set_padding_inst $inst $corner_guard_band_padding $corner_guard_band_padding
+  }
   detailed_placement {*}$args
-  foreach inst $cells {
+  foreach inst [concat $cells $band] {
     dpl::set_padding_inst $inst 0 0
   }
-  puts "legalize: [llength $cells] cells padded at the notch corner"
+  puts "legalize: [llength $cells] cells padded at the notch corner and [llength $band] in the band along its top edge"
 }

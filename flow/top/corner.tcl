@@ -24,12 +24,12 @@ set corner_guard_padding 12
 # The guard moved T14's hot spot 5 to 15 um west of the corner, into the
 # rows along the notch's top edge. There the link return ports' input
 # buffers, capture registers and 625 hold cells (two HB4xp67 a bit on most
-# inputs, for the OCV derates on the 680 ps tree) filled the 6 um above the
+# inputs, for the OCV derates on the 680 ps tree) filled the 5 um above the
 # edge to 91 to 98% of the row area over 50 um, against 55 to 70% elsewhere,
-# and T14's route still had 139 of its 179 violations there after its
-# seventh iteration. Each movable cell in the band along the edge gets two
-# sites of padding a side at every legalization, so that the legalizer
-# spreads the band into the thinner rows above it.
+# and T14's route had 139 of its 179 violations there after its sixth
+# iteration and 85 of 100 after its tenth. Each movable cell in the band
+# along the edge gets two sites of padding a side at every legalization, so
+# that the legalizer spreads the band into the thinner rows above it.
 set corner_guard_band_length 70.0
 set corner_guard_band_height 6.0
 set corner_guard_band_padding 2

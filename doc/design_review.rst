@@ -8,7 +8,7 @@ M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
 the same way. L7 to L9 were found by the top's first run to GDS, L10 to
-L18 by the first full sign-off of every level, and L19 to L24 by the runs
+L18 by the first full sign-off of every level, and L19 to L26 by the runs
 that followed it.
 
 The last column names what shows the fix: a testbench run, one of the two
@@ -455,8 +455,9 @@ project's scripts.
        pins of the gates whose registers lie below the port skew floor or
        miss setup, while the setup out of those registers keeps its margin,
        then mends hold by a timed delay cell on each short path's data pin.
-     - runs B9h and B9i (sign-off: north passes, east's port skew and
-       setup pass and its FF hold misses by 5.8 ps in B9h)
+     - runs B9h, B9i and B9j (sign-off: north passes, east's port skew and
+       setup pass and its FF hold misses by 5.8 ps in B9h; both pass in
+       B9j)
    * - L24
      - The placement's partial blockages at the notch's inner corner held
        its rows only through global placement; the later repairs' buffers
@@ -466,4 +467,32 @@ project's scripts.
      - The top's stages legalize through a corner guard: hard placement
        blockages between the taps over the 4 um above the corner, and 12
        sites of padding for each cell within 8 um of it.
-     - run T14
+     - run T14 (detailed route: 2 violations within 6 um of the corner
+       after six iterations)
+   * - L25
+     - With the corner guarded, T14's route gathered its violations 5 to
+       15 um west of the corner, in rows along the notch's top edge that
+       the link return inputs' buffers, capture registers and 625 hold
+       cells filled to 91 to 98%. The hold cells answer the derates on a
+       680 ps tree, since the link inputs' budget counts from a reference
+       register with no reconvergence credit.
+     - serious
+     - The corner guard also pads each cell in a band 70 um long and 6 um
+       high along that edge by two sites a side. Clocking the link capture
+       registers earlier than the mean, within the port skew limit, to cut
+       the hold cells themselves is open.
+     - run T14 (global-route database with the padding applied); no
+       routed top yet
+   * - L26
+     - An ECO route on a slice costs four to seven whole-die router
+       iterations (2.5 h) even for two nets, and after B9i east's route of
+       its third pass, whose repair had left FF hold at +1.7 ps or more,
+       one endpoint read -0.9 ps.
+     - moderate
+     - The third ECO pass ends with threshold swaps on the capture
+       register's clock branch (LVT buffers to their SLVT twins), which
+       keep every wire; a swap stays only where no other endpoint goes
+       under zero, setup holds and no register falls below the port skew
+       floor.
+     - run B9j (east: FF hold from -0.9 to +2.4 ps; sign-off passes on
+       both slices)

@@ -238,7 +238,21 @@ Routing
        repair buffers of the 80 um net cuts; 322 of 348 violations within
        6 um of the corner after seven iterations
      - Within 6 um, 18% above and 27% beside at global route, and none of
-       the rows within 3 um above; not yet confirmed by a detailed route
+       the rows within 3 um above; the detailed route had 2 violations
+       within 6 um of the corner after its sixth iteration, and 139 of its
+       179 in the band west of it (see the next row)
+   * - Two sites of padding a side for each cell in the band along the
+       notch's top edge, 70 um west of the corner and 6 um high, at every
+       legalization
+     - Top, notch top edge west of the corner
+     - ``flow/top/corner.tcl``
+     - T14
+     - not yet routed (on T14's global-route database)
+     - Rows within 5 um of the edge 91 to 98% taken over 50 um, with 625
+       hold cells of the link return inputs; 139 of 179 violations there
+       after seven router iterations
+     - Rows within 5 um of the edge 72 to 79% taken, the rows 5 to 15 um
+       above it 63 to 85%, no cell moved more than 11.1 um
 
 The slice's first detailed routes spent their violations beside the cell
 pins on M2 while global routing showed no overflow, which placed the cause in
@@ -275,8 +289,17 @@ limit through every stage: each legalization pads the cells near the
 corner, and the hard blockages above it run between the row's taps and end
 caps, which is what stopped the keep-out of row L7. T14 held the rows within
 6 um of the corner to 18% above and 27% beside at global route, against
-T11's 37% and 22% (``scripts/corner_rows.tcl``), and its detailed route did
-not get past its second iteration (see its record).
+T11's 37% and 22% (``scripts/corner_rows.tcl``), and its detailed route
+cleared the corner itself: 2 violations within 6 um after the sixth
+iteration. The hot spot moved 5 to 15 um west, into the rows along the
+notch's top edge, which the link return ports' input buffers, capture
+registers and 625 hold cells filled to 91 to 98% over 50 um. The hold
+cells come from the constraints' derates on a 680 ps tree: the link inputs'
+budget counts from a reference register with no reconvergence credit, so
+each input needs about 68 ps of data delay before skew. The guard now pads
+that band as well, which spreads it into the rows above; taking the cells
+away needs the link capture registers clocked earlier than the mean, which
+is not yet in the flow (see T14's record).
 
 The grid's DRC fix has been checked on four windows only. The sign-off DRC of
 the committed grid has not run. The 2,952 'M5 may not bend' markers of T8 at

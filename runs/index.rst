@@ -380,15 +380,34 @@ each run gives the tool's own lines, the cause and what followed.
      - 0
      - 0 (both)
      - 18,333 die, 4,277.7 (north) and 4,325.9 (east) cells
+   * - B9i
+     - B9h with the third ECO pass (hold below 0 ps and the port skew
+       limit itself)
+     - sign-off: north SIGNOFF PASS, east open on FF hold
+     - +5.1 (north), +0.3 (east)
+     - 0.00 (both)
+     - +2.6 (north), -0.9 (east, FF, 1 endpoint)
+     - 0
+     - 0 (both)
+     - 18,333 die, 4,326.0 (east) cells
+   * - B9j
+     - B9i with the clock-side threshold swaps (``eco3-clock``)
+     - sign-off: SIGNOFF PASS on both
+     - +5.3 (north), +0.3 (east)
+     - 0.00 (both)
+     - +3.8 (north), +2.4 (east, FF)
+     - 0
+     - 0 (both)
+     - 18,333 die, 4,277.7 (north) and 4,326.0 (east) cells
    * - T14
      - ``rlq_top`` on B9g's views, with the notch corner guard
-     - global route; detailed route stopped twice, once in its first and
-       once in its second iteration
+     - detailed route to its end (ten iterations) and fill
      - -0.1 (clock tree), -4.6 (global route)
      - -0.009 (global route)
      - +7.8 (SS), +4.8 (FF), global route
      - 0
-     - 29,778 router violations after iteration 0
+     - 100 router violations after iteration 10, none within 6 um of the
+       corner, 85 in the band along the notch's top edge west of it
      - 53,846 cells
 
 Records:
@@ -408,12 +427,12 @@ Records:
 * B7, B8: `Slice metal ECO <slice-eco.rst>`_
 * T9, T10: `Top with routed slice views and the new grid <top-routed-second.rst>`_
 * G1 to G5: `Top grid for the bump sources <top-grid-second.rst>`_
-* N1 to N4: `Scan and memory BIST on the final netlists <netlist-sims.rst>`_
+* N1 to N5: `Scan and memory BIST on the final netlists <netlist-sims.rst>`_
 * W4, W5: `Virus to sustained power on the whole block <power-ratio-block.rst>`_
 * B9: `Slices with the gated counters <slice-third-pass.rst>`_
 * T11: `Top with the notch corner thinned out <top-routed-third.rst>`_
 * T12a, T12b: `Top trials on the late-register feeds <top-trial-t12.rst>`_
 * B9g: `Grid jumpers beside the slice macros <slice-grid-jumpers.rst>`_
 * T13: `Top trial on B9's views <top-trial-t13.rst>`_
-* B9h, B9i: `Second and third ECO passes: clock balance and hold <slice-clock-balance.rst>`_
+* B9h, B9i, B9j: `Second and third ECO passes: clock balance and hold <slice-clock-balance.rst>`_
 * T14: `Top trial with the notch corner guard <top-trial-t14.rst>`_

@@ -189,6 +189,25 @@ leaves 98 flip-flops unknown, against none on north; the check passes, and
 where the unknowns come from was not looked into. No memory BIST run has
 been repeated on the current RTL's final netlists.
 
+Both slices of B9j (N5)
+-----------------------
+
+B9j is the clock-side threshold swap stage at the end of the third ECO pass
+on both slices (see the clock balance record), the databases that sign off.
+The same two checks ran on the final netlist of each (flow of commit
+``cdc40af``)::
+
+   north: scan: capture 4: 586 flip-flops took D, 4127 held with their clock gated, 0 unknown
+   north: scan: SCAN PASS: 8 chains
+   north: reset: RESET PASS: 3090 samples of the control outputs, 500 clk cycles after reset
+   east:  scan: capture 4: 659 flip-flops took D, 3956 held with their clock gated, 98 unknown
+   east:  scan: SCAN PASS: 8 chains
+   east:  reset: RESET PASS: 3090 samples of the control outputs, 500 clk cycles after reset
+
+East's capture 4 again leaves 98 flip-flops unknown (north: none); the
+check passes, and the unknowns were not looked into. Memory BIST has not
+been repeated on these netlists.
+
 Hand-off views
 --------------
 

@@ -6,18 +6,18 @@ rlq_slice-e,bench_returns_per_cycle_slow_link,2
 rlq_slice-e,bench_virus_line_loads_per_cycle,0.031
 rlq_slice-e,bench_virus_loads_per_cycle,0.499
 rlq_slice-e,bench_wake_latency_cycles,7
-rlq_slice-e,cell_area_um2,4325.93
+rlq_slice-e,cell_area_um2,4326
 rlq_slice-e,core_area_um2,17732.6
 rlq_slice-e,die_area_um2,18333.4
 rlq_slice-e,excepted_endpoints,0
 rlq_slice-e,exceptions,2
-rlq_slice-e,hold_slack_ns,-0.005755
+rlq_slice-e,hold_slack_ns,0.002374
 rlq_slice-e,period_ns,0.943
-rlq_slice-e,power_mw,72.1876
-rlq_slice-e,setup_slack_ns,0.000232
+rlq_slice-e,power_mw,72.1884
+rlq_slice-e,setup_slack_ns,0.000256
 rlq_slice-e,synth_cells,21745
 rlq_slice-e,timed_endpoints,32802
-rlq_slice-e,wire_length_um,274906
+rlq_slice-e,wire_length_um,274920
 rlq_slice-n,bench_burst_returns_per_cycle,2
 rlq_slice-n,bench_burst_returns_per_cycle_slow_link,2
 rlq_slice-n,bench_returns_per_cycle,2
@@ -30,10 +30,10 @@ rlq_slice-n,core_area_um2,17732.6
 rlq_slice-n,die_area_um2,18333.4
 rlq_slice-n,excepted_endpoints,0
 rlq_slice-n,exceptions,2
-rlq_slice-n,hold_slack_ns,0.002552
+rlq_slice-n,hold_slack_ns,0.00381
 rlq_slice-n,period_ns,0.943
-rlq_slice-n,power_mw,72.076
-rlq_slice-n,setup_slack_ns,0.005084
+rlq_slice-n,power_mw,72.0771
+rlq_slice-n,setup_slack_ns,0.005253
 rlq_slice-n,synth_cells,21745
 rlq_slice-n,timed_endpoints,32802
 rlq_slice-n,wire_length_um,281106

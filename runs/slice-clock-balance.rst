@@ -123,13 +123,111 @@ North passed through unchanged apart from the cells' names::
     balance: nothing to mend, 5_4_eco_named.odb passed on unchanged
 
 North B9i passed its full sign-off again (SIGNOFF PASS, 28 checks), with
-the same figures as B9h. East's third-pass route of its two nets had 473
-violations after each of its first two iterations (the second pass's route
-had 1,404 after its first, for 712 nets), and was stopped in its third
-iteration at the session's end, so east has no B9i database, sign-off or
-netlist check. The router's first iterations keep every wire that it did
-not lay itself, so a small ECO on this slice still takes the four or five
-whole-die iterations (20 to 35 minutes each) that the larger ones took.
+the same figures as B9h.
 
-Not run: east B9i past its route, and the scan, reset and memory BIST
-checks on B9i's netlists.
+East's third-pass route of its two nets took 2 h 35 min (6 threads). The
+router kept every wire that it did not lay itself for its first three
+iterations, so a small ECO on this slice still costs the whole-die
+iterations (20 to 35 minutes each) of the larger ones::
+
+    iteration      0    1    2    3    4    5    6
+    violations   473  473  473   14    1    1    0
+
+(The second pass's route had 1,404, 777, 749, 35, 1, 1 and 0 for 712
+nets.) East B9i's sign-off is open on one item, FF hold at one endpoint,
+with 27 checks passed: setup +0.3 ps, port skew, DRC, LVS, routing and IR
+pass, and the flow's own final report reads the same -0.9 ps::
+
+    fail hold/func/FF: -0.000892 ns (at least 0), u_slice.return_data[2]$_DFF_P_/QN to
+      u_slice.u_return_buffer.g_bank[3].g_entry[0].data_q[2]$_DFF_P_/D; 1 of 10526 endpoints miss
+    (the same endpoint in shift and mbist)
+    SIGNOFF OPEN rlq_slice-e (not signed off): 27 passed; open: slack
+
+The repair had left every endpoint at +1.7 ps or more at FF on the second
+pass's extracted wires; after the route of the two nets this one read
+-0.9 ps. The capture
+clock of ``g_bank[3].g_entry[0]`` runs 240.2 ps at FF, 75 ps after the
+launching ``return_data`` register, through the delay cell that the
+second pass put on that entry's gate (``skew_eco7640``, HB2xp67).
+
+Clock-side threshold swaps, B9j
+-------------------------------
+
+One more delay cell would cost one more whole-die route. The third pass now
+ends with a stage of its own, ``eco3-clock`` (``flow/slice/eco_clock.tcl``,
+settings ``flow/slice/eco_clock.mk``), that clocks the capture register a
+little earlier instead: it swaps LVT buffers on the register's clock branch
+below its gate to their SLVT twins, which share footprint and pins, so no
+wire changes. It tries the cells nearest the register first, aims each
+endpoint at +2 ps, and keeps a swap only where the endpoint gains, no other
+endpoint goes under zero for setup or hold, setup stays at least where it
+was, and no register falls below the port skew floor. On east B9i it swapped
+five leaf and branch buffers of three return-buffer entries::
+
+    clock swap: u_slice.u_return_buffer.g_bank[3].g_entry[0].data_q[2]$_DFF_P_/D at -0.9 ps
+    clock swap:   clkbuf_4_5__f_..g_bank[3].g_entry[0].entry_clk BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, hold -0.9 to 0.3 ps
+    clock swap:   clkbuf_3_2_0_..g_bank[3].g_entry[0].entry_clk BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, hold 0.3 to 2.4 ps
+    (and one leaf buffer each for g_bank[3].g_entry[1], g_bank[1].g_entry[1] and
+     g_bank[3].g_entry[0]'s other leaf, whose endpoints read 1.6 to 2.0 ps)
+    clock swap: after swaps: setup WNS 0.3 ps TNS 0.0 ps at slow, hold WNS 5.6 ps at slow and 2.4 ps at fast
+    clock swap: 5 cells swapped in the routed database
+
+On north, whose flow report read +1.1 ps of FF hold at
+``u_issue.sm_iss_ready`` (its B9i sign-off read +2.6 ps), the stage swapped
+one leaf buffer of the register tree::
+
+    clock swap: u_slice.u_issue.sm_iss_ready$_SDFF_PN0_/D at 1.1 ps
+    clock swap:   clkbuf_3_5__f_clk_regs BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, hold 1.1 to 2.4 ps
+    clock swap: after swaps: setup WNS 4.7 ps TNS 0.0 ps at slow, hold WNS 10.1 ps at slow and 2.4 ps at fast
+
+That leaf clocks port registers, so north's timing views changed: the
+``sm_iss_ready`` output comes 4 ps earlier, and the ``bist_start`` and
+``sm_iss_valid`` inputs' checks move by up to 4 ps (a diff of the slow
+views). East's views came out the same
+byte for byte as B9i's, since its swaps lie below return-buffer gates that
+clock no port register.
+
+East B9j (flow of commit ``cdc40af``) reaches ``SIGNOFF PASS`` with 28
+checks, once the pending row of its hold miss was removed (the first B9j
+run failed on that row alone, since nothing failed under it any more)::
+
+    SIGNOFF PASS rlq_slice-e: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================== ============ ============ ============
+Figure                     B9h          B9i          B9j
+========================== ============ ============ ============
+Setup at SS                +0.2 ps      +0.3 ps      +0.3 ps
+Hold at FF                 -5.8 ps      -0.9 ps      +2.4 ps
+Port skew at SS            45.3 ps      45.2 ps      45.3 ps
+IR drop VDD / VSS          0.547/0.524% 0.546/0.523% 0.546/0.523%
+========================== ============ ============ ============
+
+The worst FF hold is still at ``g_bank[3].g_entry[0].data_q[2]`` (+2.4 ps
+in func, shift and mbist). The worst drop on both rails is at the root
+buffer ``clkbuf_1_0__f_clk`` (79.2, 58.0 um), as in B9h.
+
+.. image:: img/slice_e_b9j_ir_vdd.png
+   :width: 45%
+
+.. image:: img/slice_e_b9j_ir_vss.png
+   :width: 45%
+
+North B9j, with its one swapped leaf and the views that changed with it,
+passes its full sign-off again (28 checks)::
+
+    SIGNOFF PASS rlq_slice-n: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +5.3 ps at SS (B9i: +5.1), FF hold +3.8 ps at ``sm_iss_ready``
+(B9i: +2.6), port skew 35.9 ps, IR drop VDD 0.517% at ``clkbuf_1_1__f_clk``
+and VSS 0.508% at ``clkbuf_0_clk_regs``, as in B9i.
+
+.. image:: img/slice_n_b9j_ir_vdd.png
+   :width: 45%
+
+.. image:: img/slice_n_b9j_ir_vss.png
+   :width: 45%
+
+Scan shift and capture (8 chains) and the four-state reset pass on the B9j
+netlists of both slices (N5 in the netlist record).
+
+Not run: memory BIST on the B9j netlists, and the top on B9j's views.

@@ -72,14 +72,93 @@ alone.
 Detailed route
 --------------
 
-The detailed route ran twice and was stopped both times, so T14 has no
-routed database. The first start ran beside the east slice's ECO route and
-the north slice's sign-off, and the memory watch stopped it at 07:40 with
-the machine's memory full. The second reached the end of its first
-iteration (29,778 violations after 35 minutes, against T13's 28,604) and
-ended with every other job in its second iteration, when the build disk
-filled up. The router writes its per-iteration report from the second
-iteration on, so no count by place exists for T14.
+The detailed route ran twice before and was stopped both times (the
+memory watch beside the slice routes, then a full build disk). The third
+start, on 8 threads beside the east slice's ECO route, resumed from the
+global-route database and ran its ten iterations to the end in 4 h 23 min
+(30.3 GB at its peak), then filled the rows. The router's marker report
+after each iteration, counted by place (markers by their box centres; the
+box is the 50 um square from x = 350 to 400 um and y = 550 to 600 um,
+which holds the corner)::
 
-Not run: the detailed route to its end, fill, the final database,
-extraction and sign-off of T14.
+    iteration           0     1     2    3    4    5    6    7    8    9   10
+    violations     29,778 5,486 4,494  823  446  318  179  160  148  111  100
+    within 6 um of
+      the corner        -   196    84   25   21    6    2    2    2    1    0
+    in the box          - 1,993 1,493  449  365  270  139  137  127   93   85
+
+The guard cleared the corner itself: after the tenth iteration no marker
+lies within 6 um of it (T13: 322 of 348 after eight). The hot spot moved
+5 to 15 um west, into the rows along the notch's top edge: after the
+sixth iteration, 139 of the 179 markers lay between x = 355 and 370 um and
+y = 560 and 570 um, on M2 to M4 (end-of-line keep-out, spacing and shorts
+between signal nets; 15 name a rail), and after the tenth, 85 of the 100
+lay between x = 350 and 372 um and y = 555 and 575 um (M4 end-of-line
+keep-out 24, M3 shorts 18, M3 spacing 15, M4 spacing 14, V3 and V4 cut
+spacing 10). The other 15 lie outside the box, at most 4 in any other
+50 um square.
+
+Cause of the band
+-----------------
+
+The row area taken in 5 um windows along the notch's top edge at global
+route, in percent with the signal pins in each window (a measurement on
+T14's global-route database)::
+
+    y above the edge   x = corner -30 um ... corner -10 um     elsewhere
+    0 to 5 um          95%/447  94%/446  91%/422  97%/364      55 to 70%
+    5 to 10 um         60%/466  58%/401  69%/503  93%/592
+
+The 52 um by 5 um band west of the guard's reach holds 117 input buffers,
+250 flip-flops (mostly the ingress's ``arrival_data`` capture registers),
+56 clock buffers and 625 hold cells (HB4xp67). 529 of the hold cells sit
+on paths from the ``link_rtn_data`` ports, 12 on ``link_rtn_tag`` and 84
+on paths launched by registers; 303
+port pins lie on the edge within 80 um of the corner. The ports' input
+delay is 0 ps at a reference register near the mean clock arrival, with no
+reconvergence credit between that register and the capture register, so
+the constraints' 5% early and late derates on a tree of about 680 ps at SS
+alone ask for about 68 ps of data delay. At global route the capture
+register of ``link_rtn_data[200]`` is clocked at 728.8 ps (late) against
+the reference's 628.3 ps (early) at SS, and the repair put two HB4xp67 on
+most inputs (+62.7 ps of hold left at SS and +30.3 ps at FF)::
+
+    628.3 ^ input external delay (reference u_ingress.g_entry[5].data[89], early)
+    686.3 ^ hold30185/Y (HB4xp67_ASAP7_75t_L)
+    714.7 ^ input114/Y (BUFx2_ASAP7_75t_L)
+    785.5 ^ hold30186/Y (HB4xp67_ASAP7_75t_L)
+    728.8   u_ingress.arrival_data[200]$_DFF_P_/CLK (late)
+    62.7    slack (MET)
+
+The registers themselves are clocked within 658 to 713 ps at SS around a
+mean of 679 ps (``arrival_data`` 673 to 687 ps), so the padding comes from
+the derates on the tree's length, not from skew.
+
+.. image:: img/top_notch_band_t14_grt.png
+   :width: 70%
+
+The picture shows a 90 um by 60 um window about the corner at global route
+(``scripts/layout_picture.py``), with hold cells in black, the ingress in
+orange, the crossbar in red and the other units as in the pictures above;
+the notch is the empty lower left, and the band is the dense strip along its
+top edge.
+
+Fix taken into the flow, and the one left
+-----------------------------------------
+
+The corner guard now also pads every movable cell in the band along the
+notch's top edge (70 um west of the corner, 6 um high) by two sites a side
+at every legalization (commit ``57266b8``). Applied to T14's global-route
+database, the legalizer moved no cell more than 11.1 um (0.1 um on
+average) and took the band's rows from 91 to 98% to 72 to 79%, while the
+rows 5 to 15 um above the edge rose from 58 to 93% to 63 to 85%, with at
+most 566 pins in a window (before: 592). This spreads the band, and does
+not take its cells away; no route has yet been run with it.
+
+The cells themselves come from hold padding that the derates demand on
+every link input. Clocking the link capture registers earlier than the
+mean, within the port skew limit, would take about as much off each input's
+hold padding (their setup slack at SS is +135 to +195 ps); that is not yet
+in the flow.
+
+Not run: the final database, extraction and sign-off of T14.

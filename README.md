@@ -20,22 +20,21 @@ spots). Runs and their records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The north slice of the current RTL reaches
-`SIGNOFF PASS` (run B9i, flow of commit `bd4b868`, with the same figures as
-B9h). The east slice, after a second ECO pass that clocks its early gated
-counter branches later at their clock gates and mends hold (B9h, flow of
-commit `7180e71`), passes setup (+0.2 ps), port skew (45.3 ps against
-47.15 ps), IR drop, DRC and LVS, and misses FF hold by 5.8 ps at two
-return-buffer entries, which its route moved. A third ECO pass that mends
-what still fails is in the flow: its repair took those two endpoints to
-+1.7 ps, and its route of two nets, with 473 router violations after each
-of its first two iterations, was stopped in its third, so east has no B9i
-database. The
-top has not yet been built on final views of both slices. Its trial with
-the notch corner guard (T14, on B9g's views) ends its clock tree stage at
--0.1 ps and global route at -4.6 ps with no overflow, with the rows within
-6 um of the corner at 18% above and 27% beside it (T13: 51% and 34%); its
-detailed route did not get past its second iteration. Every miss is listed with its figure
+The design is not signed off. Both slices of the current RTL reach
+`SIGNOFF PASS` in run B9j (flow of commit `cdc40af`; north also in B9i).
+East took a second ECO pass that clocks its early gated counter branches
+later and mends hold (B9h), a third that mends what still failed (B9i), and
+a last stage that clocks a register with a hold miss earlier by threshold
+swaps on its clock branch, which keeps every wire (B9j: FF hold from -0.9
+to +2.4 ps). The same stage swapped one clock leaf on north (FF hold +2.6
+to +3.8 ps), whose B9j passes again. The top has not yet been built on the
+final views of both slices. Its trial with the notch corner guard (T14, on
+B9g's views) ends global route at -4.6 ps with no overflow. Its detailed
+route cleared the corner itself and ended its ten iterations with 100
+violations, none within 6 um of the corner and 85 in rows along the notch's
+top edge 5 to 15 um west of it, which the link return inputs' hold cells had
+packed to 91 to 98%; the guard now pads that band as well, which no route
+has yet confirmed. Every miss is listed with its figure
 in `signoff/pending`. Each figure below names the run that made it, and
 figures that rest on the typical-only SRAM views are estimates. The runs
 B7, B8 and T8 in `runs/signoff.csv` stand for the RTL before the counter
@@ -45,40 +44,41 @@ gating (review row L10) and the spine's drop registers (L16).
 |---|---|---|---|
 | Sustained returns per cycle | at least 2.0 | 2.0, and 2.0 with every credit used at the contract's latest | bench `+test=sustained` |
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
-| Slice setup at SS, 943 ps, every mode | no negative slack | north +5.1 ps, east +0.2 ps, sign-off, routed | B9i (north), B9h (east) |
-| Slice hold at FF and SS, every mode | no negative slack | north +2.6 ps, east -5.8 ps at FF (2 endpoints), sign-off, routed | B9i (north), B9h (east) |
+| Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps, east +0.3 ps, sign-off, routed | B9j |
+| Slice hold at FF and SS, every mode | no negative slack | north +3.8 ps, east +2.4 ps at FF, sign-off, routed | B9j |
 | Top setup at SS, 943 ps | no negative slack | -4.6 ps at global route on B9g's views (T14); -137.0 ps after extraction in T11 | T14, T11 |
 | Top hold at SS and FF | no negative slack | -10.7 ps (SS) and -22.7 ps (FF) after extraction; -43.5 ps in shift | T11 |
-| Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.6 ps | B9i (north), B9h (east) |
+| Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.6 ps | B9j |
 | SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
 | Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
 | Slice outline | 18,000 to 18,450 um2 | 18,333 um2 (135.401 um square) | B9 |
 | Channels between slices | at most 12 um | 4.1 (north) and 5.4 um (east) | T8 |
-| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.517%, VSS 0.508%; east VDD 0.547%, VSS 0.524% | B9i (north), B9h (east) |
+| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.517%, VSS 0.508%; east VDD 0.546%, VSS 0.523% | B9j |
 | Static IR drop, top share | 1.8% per rail at virus power | VDD 1.39%, VSS 1.37% as routed on the committed grid | T11 |
 | Static IR drop, flat top with the slices | at most 3% per rail at 1.25 times virus power | VDD 2.356%, VSS 2.258% (`scripts/ir_total.py`, top plus worst slice) | T11, B8, B7 |
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
-| Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9i (north), B9h (east) |
-| Top routing violations | none | 348 after eight router iterations, 322 within 6 um of the notch's inner corner and none at the north edge (T13); T14 with the corner guard stopped in its second iteration | T13, T14 |
+| Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j |
+| Top routing violations | none | 100 after ten router iterations with the corner guard, none within 6 um of the notch's inner corner and 85 in the band along its top edge west of it (T13: 348 after eight, 322 at the corner) | T14, T13 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make
 model`), the full RTL with 80 macros and memory BIST, the self-checking
 bench with twelve runs passing at every level and the mutant and coverage
 bars met in CI, constraints by mode at both levels, the power virus at the
-specification's issue rate with its ratio on the whole block (W5), the
-north slice signed off (B9i) with scan shift and capture and the four-state
-reset passing on its final netlist (N4), and the hand-off views of every
-level. Scan and the four-state reset also pass on B9h east's final netlist
-(N4). Memory BIST on the netlists of the east slice and the top was run on
-the earlier RTL (N1, N2) and must be repeated on the final databases.
+specification's issue rate with its ratio on the whole block (W5), both
+slices signed off (B9j) with scan shift and capture and the four-state
+reset passing on their final netlists (N5), and the hand-off views of every
+level. Memory BIST on the netlists of the slices and the top was run on the
+earlier RTL (N1, N2) and must be repeated on the final databases.
 
-Open, each with its figure in `signoff/pending`: the east slice's FF hold,
-which the third ECO pass's route is to close; the top built on final views
-of both slices, with its notch corner routed clean (the corner guard of T14
-is not yet confirmed by a detailed route), its setup after extraction,
-slew, DRC, LVS and the macros check; and flat timing across the levels. The
+Open, each with its figure in `signoff/pending`: the top built on the
+final views of both slices (its place stage with the edge band's padding
+has run on B9j's views), with its notch corner and the band along the
+notch's top edge routed clean, its setup after extraction, slew, DRC, LVS
+and the macros check; and flat timing across the levels. The link return
+inputs' hold cells, which fill that band, could be cut by clocking their
+capture registers earlier than the mean, which is not yet in the flow. The
 IR drop as routed (T11) is within the top's share and, with the slices' own
 drops, within 3% on the flat top, and must be measured again on the final
 runs.

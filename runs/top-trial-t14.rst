@@ -161,4 +161,30 @@ mean, within the port skew limit, would take about as much off each input's
 hold padding (their setup slack at SS is +135 to +195 ps); that is not yet
 in the flow.
 
-Not run: the final database, extraction and sign-off of T14.
+After extraction
+----------------
+
+The final stage wrote T14's database and parasitics after the route and
+timed each mode (``make final`` of the trial's flow)::
+
+    func slow: setup WNS -104.1 ps TNS -9774.9 ps, hold WNS -13.3 ps TNS -170.5 ps
+    func fast: setup WNS 175.6 ps TNS 0.0 ps, hold WNS -45.1 ps TNS -4847.0 ps
+    shift slow: setup WNS 5783.7 ps TNS 0.0 ps, hold WNS -81.0 ps TNS -194.6 ps
+    shift fast: setup WNS 5874.5 ps TNS 0.0 ps, hold WNS -48.9 ps TNS -3786.9 ps
+
+Global route had read -4.6 ps of setup and +4.8 ps of FF hold. Two causes,
+from the worst paths on the extracted database:
+
+* Setup: the worst endpoints are ``u_xbar_final_4``'s return registers, fed
+  from ``u_crossbar.stay_select`` at the junction through 14 repeaters
+  across the die (956 ps of data path in a 943 ps cycle). Their capture
+  clock comes 58 ps before the launch's (636.6 against 695.3 ps at SS). This
+  is the path class that T11 lost at extraction too.
+* Hold: the FF misses are at the inputs of ``u_slice_4``, whose clock feed
+  (6 buffers over 505 um, segments of 42 to 67 ps each at FF) brings the
+  clock to its pin at 339.9 ps at FF, against 273.6 ps at the clock tree
+  stage. The feed's long segments are wire-dominated, and the tree stage's
+  wire estimate puts them 66 ps early; the top's own registers clock at
+  380 to 449 ps at FF.
+
+Not run: the sign-off of T14.

@@ -180,6 +180,12 @@ one leaf buffer of the register tree::
     clock swap:   clkbuf_3_5__f_clk_regs BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, hold 1.1 to 2.4 ps
     clock swap: after swaps: setup WNS 4.7 ps TNS 0.0 ps at slow, hold WNS 10.1 ps at slow and 2.4 ps at fast
 
+With the target set to -100 ps on the make command line, the stage passed
+north's database on byte for byte (``cmp``), which is the path that a slice
+with nothing under the target takes::
+
+    clock swap: no endpoint under the hold target of -100 ps, database passed on unchanged
+
 That leaf clocks port registers, so north's timing views changed: the
 ``sm_iss_ready`` output comes 4 ps earlier, and the ``bist_start`` and
 ``sm_iss_valid`` inputs' checks move by up to 4 ps (a diff of the slow

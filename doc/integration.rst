@@ -228,16 +228,19 @@ SRAM power in the IR check is the plan's estimate of 3.5 mW per
      - Run
    * - Slice, from its M6 pins to its cells and macros
      - 0.6% per rail
-     - east 0.44%, north 0.49%
-     - B7, B8
+     - north VDD 0.517% and VSS 0.508%, east VDD 0.546% and VSS 0.523%
+     - B9j
    * - Top, from the bumps to the slice pins and top cells
      - 1.8% per rail
-     - VDD 0.93% and VSS 1.37% with the committed grid on T8's database.
-       T8 as routed, 5.54% and 5.76%
-     - G5, T8
+     - VDD 1.39% and VSS 1.37% as routed on the committed grid; not
+       measured on a top built on the final slices
+     - T11
    * - Flat top with the slices in place
      - 2.4% per rail
-     - not measured
+     - VDD 1.88% and VSS 1.81% (2.356% and 2.258% at 1.25 times the
+       virus power), the top's drop plus the worst slice's; not measured on
+       the final runs
+     - T11, B8, B7
      - none
 
 ``scripts/ir_total.py`` adds the top's drop and the worst slice's drop per
@@ -417,7 +420,7 @@ background, 5,124 ``clk`` cycles from the start of the test. You then poll
 BIST, returns that arrive for a testing slice are dropped, and ``rst_n`` ends
 BIST at once and clears the fail bits. The buffer and descriptor contents are
 lost. The gate-level bench, memory BIST on every macro included, passed in the
-sign-off of T8 and B7.
+sign-off of T8 and of both slices in B9j (the sign-off's gatesim check).
 
 Timing views and port budgets
 -----------------------------
@@ -526,13 +529,15 @@ slice databases only (``flow/top/Makefile``, target ``slice-views``).
 What is not signed off
 ----------------------
 
-The east slice is signed off. Its full sign-off run (B7, a metal ECO on the
-routed slice of B6) ends in ``SIGNOFF PASS`` with 27 checks passed. The north
-slice and the top are not signed off, and the flat checks across the levels
-fail or have not run. The newest top with the committed grid (T10) was
-stopped in detailed route, so the top's figures below are those of T8, built
-on the slice views of B5 and B6 with the grid before the committed one. Every
-miss stands in ``signoff/pending`` with its figure.
+Both slices of the current RTL are signed off: their full sign-off runs
+(B9j) end in ``SIGNOFF PASS`` with 28 checks passed each (north setup
++5.3 ps, FF hold +3.8 ps, port skew 35.9 ps, IR drop 0.517%; east +0.3 ps,
++2.4 ps, 45.3 ps, 0.546%). The top is not signed off, and the flat checks
+across the levels have not run on the final slices. No top has yet been
+built on B9j's views; the newest top with a detailed route to its end is
+the trial T14 on B9g's views, and the top's sign-off figures below are
+those of T8, the last top signed off. Every miss stands in
+``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -542,21 +547,13 @@ miss stands in ``signoff/pending`` with its figure.
      - Check
      - Figure
      - Run
-   * - ``rlq_slice_n``
-     - slack
-     - Setup -28.9 ps at SS (41 endpoints), hold -10.8 ps at FF (43
-       endpoints)
-     - B8
-   * - ``rlq_slice_n``
-     - routing
-     - One router marker on M4 between VDD and a signal at (39.320, 80.205)
-       um
-     - B8
    * - ``rlq_top``
      - slack
-     - Setup -137.1 ps at SS, output setup -24.8 ps at ``sm4_drn_data[44]``,
-       hold -79.3 ps at SS and -70.3 ps at FF, shift hold -632.0 ps
-     - T8
+     - After extraction: setup -104.1 ps at SS (crossbar select to
+       ``u_xbar_final_4`` across the die), FF hold -45.1 ps at the inputs
+       of ``u_slice_4``, whose clock feed arrives 66 ps later than the tree
+       stage estimated, shift hold -81.0 ps at SS (flow reports)
+     - T14
    * - ``rlq_top``
      - electrical
      - Slew over 0.32 ns on 444 pins at SS (worst 0.436 ns), three scan
@@ -569,40 +566,33 @@ miss stands in ``signoff/pending`` with its figure.
      - T8
    * - ``rlq_top``
      - ir
-     - VSS 5.76% and VDD 5.54% against 1.8% as routed. The committed grid
-       gives 0.93% and 1.37% on T8's database, and no top routed with it has
-       been measured.
-     - T8, G5
+     - 1.39% (VDD) and 1.37% (VSS) against 1.8% as routed on the committed
+       grid; not measured on a top built on the final slices
+     - T11
    * - ``rlq_top``
      - drc, lvs, routing
-     - 361 routing violations left after ten router iterations, 254 of them
-       at the notch's inner corner, DRC markers on 867 of 4,332 windows, 9
-       shorts. T10 had 627 violations after six iterations, 371 of them at
-       the corner.
-     - T8, T10
+     - 100 router violations after ten iterations, none within 6 um of the
+       notch's inner corner and 85 in the rows along the notch's top edge
+       west of it; sign-off DRC and LVS last ran on T8 (867 of 4,332
+       windows with markers, 9 shorts)
+     - T14, T8
    * - ``rlq_top``
-     - macros
-     - The slice abstracts that T8 used differ from those of the final
-       slices, and the north abstract of B8 differs from that of B5, which
-       T10 used.
-     - T8, B8
+     - macros, levels
+     - No top has been built on the abstracts and views of the signed-off
+       slices (B9j)
+     - none
    * - both levels
      - flat timing
      - Setup -141.1 ps at SS, hold -84.3 ps at SS and -73.7 ps at FF, shift
-       hold -632.0 ps at SS
+       hold -632.0 ps at SS; not run on the final slices
      - T8 with B5, B6
    * - both levels
-     - power ratio
-     - 1.174 (north) and 1.241 (east) against at least 1.3
-     - W3, B6
-   * - both levels
      - IR drop on the flat top
-     - not measured
-     - none
+     - VDD 2.356% and VSS 2.258% against 3% (top plus worst slice); not
+       measured on the final runs
+     - T11, B8, B7
 
-The committed top flow has changed since T10. It builds only on views of
-the final slice databases, places each slice's reset and drop registers
-beside the slice, leaves out the M7 pair over the notch's inner corner and
-holds the corner to 30% placement density. No top has been run with these
-changes yet (the next run, T11), so their figures are pending. The hot-spot
-note gives each change made for a hot spot and its effect.
+The virus-to-sustained power ratio of the whole block is 1.701 (W5),
+within the specification. The top flow since T14 also pads the cells in
+the band along the notch's top edge, which no route has yet confirmed, and
+the hot-spot note gives each change made for a hot spot and its effect.

@@ -247,12 +247,14 @@ Routing
      - Top, notch top edge west of the corner
      - ``flow/top/corner.tcl``
      - T14
-     - not yet routed (on T14's global-route database)
+     - top on B9j's views, clock tree stage (not yet routed)
      - Rows within 5 um of the edge 91 to 98% taken over 50 um, with 625
        hold cells of the link return inputs; 139 of 179 violations there
        after seven router iterations
-     - Rows within 5 um of the edge 72 to 79% taken, the rows 5 to 15 um
-       above it 63 to 85%, no cell moved more than 11.1 um
+     - On T14's database, rows within 5 um of the edge 72 to 79% taken and
+       5 to 15 um above it 63 to 85%; in the top on B9j's views after its
+       clock tree stage, 64 to 67% and 54 to 62%, at most 422 pins in a
+       5 um window (T14: 590)
 
 The slice's first detailed routes spent their violations beside the cell
 pins on M2 while global routing showed no overflow, which placed the cause in

@@ -153,7 +153,14 @@ database, the legalizer moved no cell more than 11.1 um (0.1 um on
 average) and took the band's rows from 91 to 98% to 72 to 79%, while the
 rows 5 to 15 um above the edge rose from 58 to 93% to 63 to 85%, with at
 most 566 pins in a window (before: 592). This spreads the band, and does
-not take its cells away; no route has yet been run with it.
+not take its cells away. The top built with it on B9j's views (build
+``rlq_top``, flow of commit ``2377f54``) holds, after its clock tree stage
+and hold repair, the rows within 5 um of the edge west of the corner at 64
+to 67% and those 5 to 10 um above it at 54 to 62%, with at most 422 pins in
+a 5 um window (T14 at the same stage: 92 to 97% and 58 to 92%, 590 pins).
+Its clock tree stage ends at -28.7 ps of setup and +1.5/+2.0 ps of hold
+with 5,395 hold cells (T14: -0.1 ps, 5,450). Its global route was stopped
+unfinished; no route has yet been run with the padding.
 
 The cells themselves come from hold padding that the derates demand on
 every link input. Clocking the link capture registers earlier than the

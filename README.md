@@ -73,8 +73,8 @@ level. Memory BIST on the netlists of the slices and the top was run on the
 earlier RTL (N1, N2) and must be repeated on the final databases.
 
 Open, each with its figure in `signoff/pending`: the top built on the
-final views of both slices (its place stage with the edge band's padding
-has run on B9j's views), with its notch corner and the band along the
+final views of both slices (built on B9j's views with the edge band's
+padding through its clock tree stage, at -28.7 ps), with its notch corner and the band along the
 notch's top edge routed clean, its setup after extraction, slew, DRC, LVS
 and the macros check; and flat timing across the levels. The link return
 inputs' hold cells, which fill that band, could be cut by clocking their

@@ -47,7 +47,10 @@ legalize
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt {*}$grt_args
 estimate_wires
 # Buffer removal would undo the cuts to 80 um on the critical nets.
-repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal -verbose
+# Setup is repaired to a 20 ps margin. Against run T14's extraction, the
+# global-route estimate of the endpoints within 50 ps of a miss was right on
+# average but off by 35 ps (one standard deviation).
+repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal -verbose
 if {$::env(GRT_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 }

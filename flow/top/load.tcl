@@ -27,11 +27,22 @@ foreach {corner code} {slow SS fast FF} {
 
 # Set wire parasitics
 # M8 and M9 take the extraction rules' resistance, as in placement. Clock
-# wires are estimated on M5, where the tree routes.
+# wires are estimated on M5, where the tree routes, with the platform's
+# values.
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
+
+# Estimate signal wires on M5 to M7 with this top's own extracted values
+# The platform's values come from small blocks. Fitted over the 6,946
+# two-pin signal nets longer than 20 um of run T14's extraction, the top's
+# nets carry 20% (M5), 29% (M6) and 43% (M7) more capacitance per um and
+# 22%, 63% and 24% more resistance. The record of run T14 compares the
+# global-route estimates of both with its extraction.
+set_layer_rc -layer M5 -resistance 0.0236 -capacitance 0.207
+set_layer_rc -layer M6 -resistance 0.0193 -capacitance 0.227
+set_layer_rc -layer M7 -resistance 0.0155 -capacitance 0.210
 
 # Read or estimate parasitics ahead of the constraints
 # at_mean_arrival picks its reference register when the constraints are

@@ -831,7 +831,10 @@ Clocking and resets
        ``clk`` pin by the junction and runs along both spines to each slice's
        ``clk`` pin at the middle of its spine edge. Each slice builds its own
        tree and publishes its insertion delay in its timing view. The top's
-       tree delays its own flip-flops to match that insertion delay.
+       tree delays its own flip-flops to match that insertion delay. The E2
+       registers beside each slice are clocked 80 ps later at SS than the
+       rest, because their select crosses up to 500 um of spine while their
+       outputs reach the slice a few um away.
    * - ``reg_clk``
      - 10 ns in every mode, asynchronous to ``clk``. A small tree for the
        register port's ``reg_clk`` side only, near the ``reg_`` pins.

@@ -194,8 +194,12 @@ proc branch_means {corner} {
   return $means
 }
 
-# Build a feed of buffers every 120 um along a route, ending in a buffer of
+# Build a feed of buffers every 60 um along a route, ending in a buffer of
 # the given master at the route's end, and return that buffer and the count
+# At 120 um, each segment's wire delay took a third of the segment and came
+# out 15 to 19 ps later after extraction than estimated, so that the feed of
+# u_slice_4 reached its clk pin 49 ps late at slow and 46 ps at fast (run
+# T14). The wire part shrinks with the square of the segment length.
 # Feeds that share their first segment are staggered by their index, each
 # feed's buffers standing 4 um further along than the previous feed's,
 # starting 6 um from the source.
@@ -204,7 +208,7 @@ proc build_feed {name source route master index} {
   set repeater [$db findMaster BUFx12f_ASAP7_75t_L]
   set stagger [expr {4 * $index * $dbu}]
   set points [lrange [route_points $route [expr {6 * $dbu + $stagger}]] 0 1]
-  lappend points {*}[route_points $route [expr {120 * $dbu}] [expr {120 * $dbu + $stagger}]]
+  lappend points {*}[route_points $route [expr {60 * $dbu}] [expr {60 * $dbu + $stagger}]]
   set net $source
   set count 0
   foreach {x y} $points {
@@ -493,13 +497,27 @@ puts [format "cts: register tree from %.1f to %.1f ps at slow, without its late 
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Delay each branch to the latest branch
+# The spine registers beside each slice take the crossbar's select across up
+# to 500 um of spine and launch into the slice a few um away, where setup has
+# over 480 ps to spare and hold is the tight check. Their gated branches are
+# therefore clocked later than the rest by spine_skew at slow. In run T14 the
+# select paths to them missed setup by 16 to 104 ps after extraction, and
+# the slice inputs that they drive missed hold by up to 45 ps.
+set spine_skew 80.0
+proc branch_offset {head} {
+  global spine_skew
+  if {[string match u_xbar_final_*.u_gate* [[$head getInst] getName]]} {
+    return $spine_skew
+  }
+  return 0.0
+}
 set step 15.0
 for {set round 0} {$round < 3} {incr round} {
   set before [branch_means slow]
-  set target [tcl::mathfunc::max {*}[dict values $before]]
+  set target [tcl::mathfunc::max {*}[dict values [dict map {head mean} $before {expr {$mean - [branch_offset $head]}}]]]
   set added {}
   dict for {head mean} $before {
-    set count [expr {int(round(($target - $mean) / $step))}]
+    set count [expr {int(round(($target + [branch_offset $head] - $mean) / $step))}]
     if {$count > 0} {
       delay_chain $head $count
       dict set added $head $count
@@ -519,12 +537,13 @@ for {set round 0} {$round < 3} {incr round} {
   puts [format "cts: round %d delayed %d of %d branches by %d buffers, %.1f ps each at slow" $round \
     [dict size $added] [dict size $branches] [tcl::mathop::+ {*}[dict values $added]] $step]
 }
-set means [dict values [branch_means slow]]
-puts [format "cts: branch means from %.1f to %.1f ps at slow" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+set means [dict values [dict map {head mean} [branch_means slow] {expr {$mean - [branch_offset $head]}}]]
+puts [format "cts: branch means from %.1f to %.1f ps at slow, the spine registers' less %.0f ps" \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $spine_skew]
 
 # Build a feed from the clock port to each slice
 # The feed runs up the vertical notch edge and along the slice's spine, with
-# a buffer every 120 um, and ends in a strong buffer beside the clk pin. A
+# a buffer every 60 um, and ends in a strong buffer beside the clk pin. A
 # view written before the slice's tree was built gives its clk pin the whole
 # unbuffered clock net as load, so that buffer is then the largest there is.
 # Feeds share their route up to the arm, so each feed's buffers stand 4 um

@@ -37,7 +37,7 @@ SLICE_LEFS = $(SLICE_N_VIEWS)/rlq_slice_n.lef $(SLICE_E_VIEWS)/rlq_slice_e.lef
 SLICE_LIBS = $(SLICE_N_VIEWS)/rlq_slice_n_slow.lib $(SLICE_E_VIEWS)/rlq_slice_e_slow.lib
 LIBRARIES = $(TOP_DIR)/libraries.tcl $(SLICE_LEFS) $(SLICE_LIBS)
 
-.PHONY: synth slice-views floorplan pdn place cts grt route final gds handoff handoff-only bumps bumps-check bumps-update overrides clean
+.PHONY: synth slice-views floorplan pdn place cts grt route eco final gds handoff handoff-only bumps bumps-check bumps-update overrides clean
 
 # Record command-line settings, so that a change reruns synthesis.
 overrides:
@@ -119,12 +119,18 @@ route: grt
 	@$(STAGE) fill $(BUILD)/5_3_fill.odb $(BUILD)/5_2_route.odb $(BACKEND) $(TOP_DIR)/fill.tcl -- \
 	  $(call BACKEND_RUN,5_2_route.odb,fill,5_3_fill)
 
+# Mend the extracted misses with threshold swaps, which keep every wire
+include $(TOP_DIR)/eco.mk
+eco: route
+	@$(STAGE) eco $(BUILD)/5_4_eco.odb $(BUILD)/5_3_fill.odb $(BACKEND) $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco.mk $(TOP_DIR)/layers.tcl -- \
+	  $(call BACKEND_RUN,5_3_fill.odb,eco,5_4_eco)
+
 # Write the final database, netlist, DEF and parasitics, then time each
 # mode at slow and fast.
 MODES = func shift mbist
-final: route
-	@$(STAGE) final $(BUILD)/6_final.odb $(BUILD)/5_3_fill.odb $(BACKEND) $(TOP_DIR)/final.tcl -- \
-	  $(call BACKEND_RUN,5_3_fill.odb,final,6_final)
+final: eco
+	@$(STAGE) final $(BUILD)/6_final.odb $(BUILD)/5_4_eco.odb $(BACKEND) $(TOP_DIR)/final.tcl -- \
+	  $(call BACKEND_RUN,5_4_eco.odb,final,6_final)
 	@set -e; for mode in $(MODES); do \
 	  $(STAGE) final-$$mode $(BUILD)/reports/6_final_$$mode.rpt $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
 	    $(TOP_DIR)/report.tcl $(TOP_DIR)/load.tcl $(SLICE_CORNER_LIBS) $(PROJECT_DIR)/flow/constraints/rlq_top_$$mode.sdc -- \

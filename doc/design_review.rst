@@ -8,7 +8,7 @@ M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
 the same way. L7 to L9 were found by the top's first run to GDS, L10 to
-L18 by the first full sign-off of every level, and L19 to L26 by the runs
+L18 by the first full sign-off of every level, and L19 to L29 by the runs
 that followed it.
 
 The last column names what shows the fix: a testbench run, one of the two
@@ -496,3 +496,39 @@ project's scripts.
        floor.
      - run B9j (east: FF hold from -0.9 to +2.4 ps; sign-off passes on
        both slices)
+   * - L27
+     - The top's global-route estimate missed its extraction by tens of ps
+       on the long nets: the platform's wire values, taken from small
+       blocks, put M5 to M7 at 20 to 43% less capacitance than T14's
+       extraction, and 100 of the 289 endpoints that missed setup after
+       extraction (worst -104.1 ps) had read more than +20 ps at global
+       route. The clock feeds' 120 um segments were wire-dominated and
+       came 15 to 19 ps per segment later than estimated, so that
+       ``u_slice_4``'s clock arrived 46 ps late at FF.
+     - serious
+     - From the clock tree stage on, the top estimates M5 to M7 with
+       values fitted to T14's extraction (4 of the 289 misses then read
+       above +20 ps), global route repairs setup to a 20 ps margin, and
+       the feeds have a buffer every 60 um. A new stage after the route
+       mends extracted misses by threshold swaps alone, on data paths
+       and then on the clock branches, so that no wire changes.
+     - runs T14 (estimates against its extraction; the swap stage on its
+       routed database) and T16 (global route)
+   * - L28
+     - The return registers beside each slice capture the crossbar's
+       select after up to 500 um of spine, but launch into a slice a few
+       um away with over 480 ps of setup to spare. Clocked with the rest
+       of the tree, they held most of T14's setup misses after extraction
+       (138 of 289 at ``u_xbar_final_4``), while the slice inputs that
+       they drive missed hold.
+     - serious
+     - Their gated branches are clocked 80 ps later than the rest at SS.
+     - run T16 (clock tree and global route)
+   * - L29
+     - The functional constraints drop the hold check of the asynchronous
+       resets, so the flow's repair never saw ``rst_n`` into the core
+       reset synchronizer, which shift mode times like a scan input: -81.0
+       ps of shift hold at SS after T14's extraction.
+     - moderate
+     - The repair constraints time both resets as shift mode does.
+     - run T16 (clock tree stage: hold repaired at both corners)

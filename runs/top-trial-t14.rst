@@ -195,3 +195,108 @@ from the worst paths on the extracted database:
   380 to 449 ps at FF.
 
 Not run: the sign-off of T14.
+
+Global-route estimate against extraction
+----------------------------------------
+
+T14's extraction was compared with the estimates that the flow repairs
+against, net by net and endpoint by endpoint. The global route was run
+again on T14's global-route database with the flow's settings, and every
+register data pin and slice input was timed on its estimate and on the
+extracted parasitics (slack over both corners, repair constraints).
+
+Signal wires. A least-squares fit of extracted capacitance and resistance
+against routed length per layer, over the 6,946 two-pin signal nets longer
+than 20 um, gives (resistance in kohm/um, with the path's vias; capacitance
+in fF/um, 71% of it coupling on nets above 10 fF)::
+
+    layer   platform R   fitted R   platform C   fitted C
+    M2      0.0462       0.0327     0.185        0.149
+    M3      0.0363       0.0345     0.154        0.120
+    M4      0.0203       0.0245     0.189        0.194
+    M5      0.0193       0.0236     0.172        0.207
+    M6      0.0119       0.0193     0.176        0.227
+    M7      0.0125       0.0155     0.147        0.210
+
+The long spine nets run on M5 to M7, where the platform's values fall short
+most. On the worst path (``u_crossbar.stay_select[0]`` to
+``u_xbar_final_4.rtn_data[9]``) the data arrived 131 ps later after
+extraction than at global route. A 77 um net, mostly on M7, went from
+17.2 to 26.3 fF, and the stage it drives from 38.8 to 60.4 ps.
+
+Endpoints within 50 ps of a setup miss after extraction (928 of them),
+error = extracted slack - estimated slack::
+
+                                   platform values   M5 to M7 fitted
+    estimated WNS                  -34.2 ps          -92.4 ps
+    error, 1st percentile          -95.4 ps          -33.6 ps
+    error, 5th percentile          -71.9 ps          -25.0 ps
+    error, median                  -17.1 ps          +13.8 ps
+    error, 95th percentile         +27.0 ps          +37.1 ps
+    extracted misses (289) read
+      above 0 ps                   190               33
+      above +20 ps                 100               4
+
+Fitting M2 to M4 as well, or taking the clock wires onto the fitted M5,
+made the estimate worse (1st percentile -74.5 and -49.4 ps). The flow now
+estimates signal wires with the fitted M5 to M7 values from the clock tree
+stage on (``flow/top/load.tcl``), and global route repairs setup to a
+20 ps margin.
+
+Clock feeds. The clock nets are estimated from placement on M5. The
+extracted clock arrival at each slice's ``clk`` pin against that estimate,
+in ps at slow and fast::
+
+    slice        u_slice_0  _1     _2    _3    _4     _5    _6     _7
+    slow         +22.3      +12.3  -1.7  +1.1  +48.8  +3.5  +22.5  -1.8
+    fast         +21.2      +10.9   0.0  +2.5  +45.5  +2.9  +13.0  -1.0
+
+Along ``u_slice_4``'s feed the error grows by 15 to 19 ps per 120 um
+segment from its second segment on. The feed's M5 segment of 104 um
+extracted at 27.8 fF and 3.2 kohm against an estimate of about 21 fF and
+2.4 kohm, and its wire delay, which grows with the square of the length,
+took a third of each segment. Of the 247 hold misses after extraction, 199
+were at the inputs of ``u_slice_4`` and ``u_slice_6``, behind the two
+latest feeds, 18 at the inputs of other slices and 30 at scan inputs of top
+registers, and every one had read above 0 ps at global route with either
+set of values.
+The feeds now have a buffer every 60 um (``flow/top/cts.tcl``).
+
+Spine registers. The return registers beside each slice
+(``u_xbar_final_N``) hold most of the setup misses (138 of 289 at
+``u_xbar_final_4``), and their setup slack into the slice is above 480 ps
+at every slice. Their gated branches are now clocked 80 ps later than the
+rest at SS, which also adds to the hold slack of the slice inputs that
+they drive.
+
+Threshold swaps on the routed database
+--------------------------------------
+
+The top's new ECO stage (``flow/top/eco.tcl``, settings in
+``flow/top/eco.mk``) was run once on T14's routed and filled database with
+the flow of commit ``a6cfbd7``, whose repair constraints also time both
+resets as shift mode does (review row L29). It extracts the
+route, swaps data path cells to SLVT on setup misses, swaps SLVT cells on
+short hold paths back to LVT where setup allows, and then swaps LVT clock
+cells to SLVT on the launch branch of each setup miss and the capture branch
+of each hold miss, keeping a clock swap only where the endpoint gains and no
+other check gets worse. It took 22 minutes on three threads::
+
+    eco: routed: setup WNS -104.1 ps TNS -9774.9 ps at slow, hold WNS -68.0 ps at slow and -45.1 ps at fast
+    eco: after setup swaps: setup WNS -89.5 ps TNS -1177.5 ps at slow, hold WNS -68.0 ps at slow and -45.1 ps at fast
+    eco: 0 cells swapped to LVT on short hold paths
+    eco: 125 clock cells swapped to SLVT
+    eco: after clock swaps: setup WNS -76.2 ps TNS -892.7 ps at slow, hold WNS -58.0 ps at slow and -36.5 ps at fast
+    eco: 47 endpoints under zero setup left
+    eco: 15 endpoints under zero hold left
+    eco: 2148 cells swapped in the routed database
+
+Along ``u_slice_4``'s feed, nine swaps took ``rtn_valid`` from -45.1 to
+-25.7 ps at FF, 1.2 to 3.6 ps each; the tenth, at the feed's first buffer,
+was undone because it cost setup elsewhere. On the launch side, two swaps
+on the branch of ``u_crossbar.stay_select[0]`` took the worst setup path from
+-89.5 to -76.2 ps. The stage thus mends residues of 10 to 20 ps; it cannot
+mend T14's misses, whose causes are now in the flow ahead of the route. The
+-58.0 ps at ``u_core_sync.stage1`` is the core reset's hold, timed here for
+the first time and never repaired in T14. The swaps raise T14's SLVT share
+from 6.5% to about 10.5% of its cells.

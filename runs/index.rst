@@ -409,6 +409,27 @@ each run gives the tool's own lines, the cause and what followed.
      - 100 router violations after iteration 10, none within 6 um of the
        corner, 85 in the band along the notch's top edge west of it
      - 53,846 cells
+   * - T15
+     - ``rlq_top`` on B9j's views, with the padded band along the notch's
+       top edge (flow of ``2377f54``)
+     - detailed route, stopped after iteration 5
+     - -28.7 (clock tree), -3.5 (global route)
+     - -0.010 (global route)
+     - +5.7 (SS), +5.1 (FF), global route
+     - 0
+     - 62 router violations after iteration 5 (T14: 318), none in the band,
+       38 within 6 um of the corner
+     - 54,677 cells
+   * - T16
+     - T15's placement with the fitted wire values, 60 um clock feeds, the
+       spine registers clocked 80 ps late and the resets timed as in shift
+     - global route; detailed route running at the end of the session
+     - +0.5 (clock tree), -1.0 (global route, fitted values)
+     - -0.001 (global route)
+     - +8.3 (SS), +4.0 (FF), global route
+     - 0
+     - not yet routed
+     - 55,116 cells
 
 Records:
 
@@ -436,3 +457,4 @@ Records:
 * T13: `Top trial on B9's views <top-trial-t13.rst>`_
 * B9h, B9i, B9j: `Second and third ECO passes: clock balance and hold <slice-clock-balance.rst>`_
 * T14: `Top trial with the notch corner guard <top-trial-t14.rst>`_
+* T15, T16: `Top on the final slice views <top-final-views.rst>`_

@@ -27,14 +27,18 @@ later and mends hold (B9h), a third that mends what still failed (B9i), and
 a last stage that clocks a register with a hold miss earlier by threshold
 swaps on its clock branch, which keeps every wire (B9j: FF hold from -0.9
 to +2.4 ps). The same stage swapped one clock leaf on north (FF hold +2.6
-to +3.8 ps), whose B9j passes again. The top has not yet been built on the
-final views of both slices. Its trial with the notch corner guard (T14, on
-B9g's views) ends global route at -4.6 ps with no overflow. Its detailed
-route cleared the corner itself and ended its ten iterations with 100
-violations, none within 6 um of the corner and 85 in rows along the notch's
-top edge 5 to 15 um west of it, which the link return inputs' hold cells had
-packed to 91 to 98%; the guard now pads that band as well, which no route
-has yet confirmed. Every miss is listed with its figure
+to +3.8 ps), whose B9j passes again. The top has been built on those
+final views. T15 routed with the band along the notch's top edge padded:
+after five router iterations it had 62 violations, none in the band and 38
+at the notch's inner corner, where wires from the band turn the corner to
+the link capture registers. T16 keeps T15's placement and takes the back-end
+changes that T14's comparison of its estimates with its extraction called
+for: wire values fitted to that extraction, clock feeds buffered every
+60 um, the return registers beside each slice clocked 80 ps late, both
+resets timed as in shift, and a stage after the route that mends extracted
+misses by threshold swaps alone. Its global route ends at -1.0 ps of setup
+and +8.3/+4.0 ps of hold with no overflow; its detailed route has not yet
+finished. Every miss is listed with its figure
 in `signoff/pending`. Each figure below names the run that made it, and
 figures that rest on the typical-only SRAM views are estimates. The runs
 B7, B8 and T8 in `runs/signoff.csv` stand for the RTL before the counter
@@ -46,8 +50,8 @@ gating (review row L10) and the spine's drop registers (L16).
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
 | Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps, east +0.3 ps, sign-off, routed | B9j |
 | Slice hold at FF and SS, every mode | no negative slack | north +3.8 ps, east +2.4 ps at FF, sign-off, routed | B9j |
-| Top setup at SS, 943 ps | no negative slack | -4.6 ps at global route on B9g's views (T14); -137.0 ps after extraction in T11 | T14, T11 |
-| Top hold at SS and FF | no negative slack | -10.7 ps (SS) and -22.7 ps (FF) after extraction; -43.5 ps in shift | T11 |
+| Top setup at SS, 943 ps | no negative slack | -1.0 ps at global route on the fitted wire values (T16); -104.1 ps after extraction in T14 | T16, T14 |
+| Top hold at SS and FF | no negative slack | +8.3 ps (SS) and +4.0 ps (FF) at global route (T16); -13.3 ps (SS) and -45.1 ps (FF) after extraction, -81.0 ps in shift (T14) | T16, T14 |
 | Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.6 ps | B9j |
 | SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
 | Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
@@ -59,7 +63,7 @@ gating (review row L10) and the spine's drop registers (L16).
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j |
-| Top routing violations | none | 100 after ten router iterations with the corner guard, none within 6 um of the notch's inner corner and 85 in the band along its top edge west of it (T13: 348 after eight, 322 at the corner) | T14, T13 |
+| Top routing violations | none | 62 after five router iterations with the band padded, none in the band and 38 at the notch's inner corner (route stopped for T16); T14: 100 after ten, 85 in the band | T15, T14 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make
@@ -72,16 +76,14 @@ reset passing on their final netlists (N5), and the hand-off views of every
 level. Memory BIST on the netlists of the slices and the top was run on the
 earlier RTL (N1, N2) and must be repeated on the final databases.
 
-Open, each with its figure in `signoff/pending`: the top built on the
-final views of both slices (built on B9j's views with the edge band's
-padding through its clock tree stage, at -28.7 ps), with its notch corner and the band along the
-notch's top edge routed clean, its setup after extraction, slew, DRC, LVS
-and the macros check; and flat timing across the levels. The link return
-inputs' hold cells, which fill that band, could be cut by clocking their
-capture registers earlier than the mean, which is not yet in the flow. The
-IR drop as routed (T11) is within the top's share and, with the slices' own
-drops, within 3% on the flat top, and must be measured again on the final
-runs.
+Open, each with its figure in `signoff/pending`: the top's route on the
+final views (T16), with the notch's inner corner routed clean, its timing
+after extraction and the swap stage, slew, DRC, LVS and the macros check;
+and flat timing across the levels. The link return inputs' hold cells could
+be cut by clocking their capture registers earlier than the mean, which is
+not yet in the flow. The IR drop as routed (T11) is within the top's share
+and, with the slices' own drops, within 3% on the flat top, and must be
+measured again on the final runs.
 
 ## Tools
 

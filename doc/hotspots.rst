@@ -247,14 +247,15 @@ Routing
      - Top, notch top edge west of the corner
      - ``flow/top/corner.tcl``
      - T14
-     - top on B9j's views, clock tree stage (not yet routed)
+     - T15
      - Rows within 5 um of the edge 91 to 98% taken over 50 um, with 625
        hold cells of the link return inputs; 139 of 179 violations there
        after seven router iterations
-     - On T14's database, rows within 5 um of the edge 72 to 79% taken and
-       5 to 15 um above it 63 to 85%; in the top on B9j's views after its
-       clock tree stage, 64 to 67% and 54 to 62%, at most 422 pins in a
-       5 um window (T14: 590)
+     - After the clock tree stage, rows within 5 um of the edge 64 to 67%
+       taken and 5 to 15 um above it 54 to 62%, at most 422 pins in a
+       5 um window (T14: 590); the detailed route had no violation in the
+       band after its fourth iteration, and 62 in all after its fifth
+       (T14: 318), 38 of them at the corner itself
 
 The slice's first detailed routes spent their violations beside the cell
 pins on M2 while global routing showed no overflow, which placed the cause in
@@ -299,9 +300,13 @@ registers and 625 hold cells filled to 91 to 98% over 50 um. The hold
 cells come from the constraints' derates on a 680 ps tree: the link inputs'
 budget counts from a reference register with no reconvergence credit, so
 each input needs about 68 ps of data delay before skew. The guard now pads
-that band as well, which spreads it into the rows above; taking the cells
-away needs the link capture registers clocked earlier than the mean, which
-is not yet in the flow (see T14's record).
+that band as well, which spreads it into the rows above, and T15's route
+cleared the band by its fourth iteration. Its remaining markers sat at the
+corner point itself, on the wires that run from the band's buffers to the
+link capture registers east of the notch's vertical edge and so turn the
+corner as closely as the router allows (see T15's record). Taking the hold
+cells away needs the link capture registers clocked earlier than the mean,
+which is not yet in the flow.
 
 The grid's DRC fix has been checked on four windows only. The sign-off DRC of
 the committed grid has not run. The 2,952 'M5 may not bend' markers of T8 at

@@ -533,10 +533,11 @@ Both slices of the current RTL are signed off: their full sign-off runs
 (B9j) end in ``SIGNOFF PASS`` with 28 checks passed each (north setup
 +5.3 ps, FF hold +3.8 ps, port skew 35.9 ps, IR drop 0.517%; east +0.3 ps,
 +2.4 ps, 45.3 ps, 0.546%). The top is not signed off, and the flat checks
-across the levels have not run on the final slices. No top has yet been
-built on B9j's views; the newest top with a detailed route to its end is
-the trial T14 on B9g's views, and the top's sign-off figures below are
-those of T8, the last top signed off. Every miss stands in
+across the levels have not run on the final slices. The top built on
+B9j's views (T15, and T16 on T15's placement with the back-end changes of
+review rows L27 to L29) has not yet been routed to its end; the newest top
+with a detailed route to its end is the trial T14 on B9g's views, and the
+top's sign-off figures below are those of T8, the last top signed off. Every miss stands in
 ``signoff/pending`` with its figure.
 
 .. list-table::

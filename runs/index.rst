@@ -423,12 +423,13 @@ each run gives the tool's own lines, the cause and what followed.
    * - T16
      - T15's placement with the fitted wire values, 60 um clock feeds, the
        spine registers clocked 80 ps late and the resets timed as in shift
-     - global route; detailed route running at the end of the session
+     - detailed route through iteration 9
      - +0.5 (clock tree), -1.0 (global route, fitted values)
      - -0.001 (global route)
      - +8.3 (SS), +4.0 (FF), global route
      - 0
-     - not yet routed
+     - 70 router violations after iteration 9, none in the band, 31 at the
+       corner and 23 along the notch's vertical edge
      - 55,116 cells
 
 Records:

@@ -90,8 +90,35 @@ route shows.
 Detailed route of T16
 ---------------------
 
-T16's route runs on 14 threads, alone on the machine. It had not ended
-when this record was written.
+T16's route ran on 14 threads, alone on the machine apart from a niced CI
+run during its first hour (peak 34.7 GB). Violations after each iteration,
+with those within 6 um of the corner, in the band, and along the notch's
+vertical edge below the corner (x = 371.6 to 380 um, y below 555 um)::
 
-Not run: T15's fill, extraction and sign-off; T16's route to its end, the
-swap stage, extraction and sign-off.
+    iteration             0      1      2     3    4    5    6    7    8    9
+    T16               30387   5777   4046   377  128  108   91   77   73   70
+    T16 corner            -    142    187    30   29   29   31   31   31   31
+    T16 band              -    675    244    13    0    0    0    0    0    0
+    T16 vertical edge     -    528    367    42   29   25   24   23   23   23
+    minutes              16     22     15    10    6    5    5   24   24   24
+
+The band stays clear, as in T15. Iterations 7 to 9 took 24 minutes each
+and cleared 21 markers between them, none at the corner or the edge. After
+iteration 8, the 73 were:
+
+* 31 at the corner point, as in T15: metal spacing and end-of-line rules
+  against the notch's obstruction on M4, M6 and M7, and shorts on M2 to M4
+  where wires that turn the corner cut into it or touch each other;
+* 23 along the vertical notch edge below the corner: 18 M4 and M6 spacing
+  markers against the obstruction, from wires that run along the edge, and
+  5 M3 markers against the power stacks of the spine's grid (x = 377 um);
+* 19 M3 markers elsewhere, 16 of them against the grid's power stacks.
+
+Most of what is left thus lies against the notch's obstruction, which the
+router reaches only from one side. T14 cleared its corner by its tenth
+iteration on a denser band, so the count there depends on how the band's
+wires approach the corner.
+
+Not run: T15's fill, extraction and sign-off; T16's last iteration, the
+swap stage, extraction and sign-off, which follow from its routed
+database.

@@ -90,8 +90,8 @@ place: pdn
 # Back-end stages
 # Each runs in an OpenROAD session of its own from the database of the stage
 # before, with the slice views of both corners. Detailed routing runs alone
-# on 14 threads, which brings it under three hours, and the count is fixed
-# so that a rebuild routes as the recorded runs did.
+# on 14 threads, and the count is fixed so that a rebuild routes as the
+# recorded runs did.
 ROUTE_THREADS ?= 14
 GRT_HOLD_REPAIR ?= 1
 # Detailed routing stops after ten iterations, and antenna repair gets one

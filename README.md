@@ -37,8 +37,10 @@ for: wire values fitted to that extraction, clock feeds buffered every
 60 um, the return registers beside each slice clocked 80 ps late, both
 resets timed as in shift, and a stage after the route that mends extracted
 misses by threshold swaps alone. Its global route ends at -1.0 ps of setup
-and +8.3/+4.0 ps of hold with no overflow; its detailed route has not yet
-finished. Every miss is listed with its figure
+and +8.3/+4.0 ps of hold with no overflow, and its detailed route had 70
+violations after nine iterations, 31 at the corner point and 23 along the
+notch's vertical edge, against the notch's routing obstruction. Its swap
+stage, extraction and sign-off have not run. Every miss is listed with its figure
 in `signoff/pending`. Each figure below names the run that made it, and
 figures that rest on the typical-only SRAM views are estimates. The runs
 B7, B8 and T8 in `runs/signoff.csv` stand for the RTL before the counter
@@ -63,7 +65,7 @@ gating (review row L10) and the spine's drop registers (L16).
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j |
-| Top routing violations | none | 62 after five router iterations with the band padded, none in the band and 38 at the notch's inner corner (route stopped for T16); T14: 100 after ten, 85 in the band | T15, T14 |
+| Top routing violations | none | 70 after nine router iterations, none in the band, 31 at the notch's inner corner and 23 along its vertical edge (T16); 62 after five in T15, stopped for T16; T14: 100 after ten, 85 in the band | T16, T15, T14 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make

@@ -423,13 +423,13 @@ each run gives the tool's own lines, the cause and what followed.
    * - T16
      - T15's placement with the fitted wire values, 60 um clock feeds, the
        spine registers clocked 80 ps late and the resets timed as in shift
-     - detailed route through iteration 9
-     - +0.5 (clock tree), -1.0 (global route, fitted values)
-     - -0.001 (global route)
-     - +8.3 (SS), +4.0 (FF), global route
+     - detailed route and fill; swap stage stopped
+     - -15.1 after extraction, +5.0 after data path swaps
+     - -0.065 after extraction
+     - -38.9 (SS), -28.1 (FF) after extraction, at scan inputs
      - 0
-     - 70 router violations after iteration 9, none in the band, 31 at the
-       corner and 23 along the notch's vertical edge
+     - 40 router violations after iteration 10, none in the band, 20 at
+       the corner, 20 M3 markers against the grid's stacks
      - 55,116 cells
 
 Records:

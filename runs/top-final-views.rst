@@ -95,12 +95,12 @@ run during its first hour (peak 34.7 GB). Violations after each iteration,
 with those within 6 um of the corner, in the band, and along the notch's
 vertical edge below the corner (x = 371.6 to 380 um, y below 555 um)::
 
-    iteration             0      1      2     3    4    5    6    7    8    9
-    T16               30387   5777   4046   377  128  108   91   77   73   70
-    T16 corner            -    142    187    30   29   29   31   31   31   31
-    T16 band              -    675    244    13    0    0    0    0    0    0
-    T16 vertical edge     -    528    367    42   29   25   24   23   23   23
-    minutes              16     22     15    10    6    5    5   24   24   24
+    iteration             0      1      2     3    4    5    6    7    8    9   10
+    T16               30387   5777   4046   377  128  108   91   77   73   70   40
+    T16 corner            -    142    187    30   29   29   31   31   31   31   20
+    T16 band              -    675    244    13    0    0    0    0    0    0    0
+    T16 vertical edge     -    528    367    42   29   25   24   23   23   23    5
+    minutes              16     22     15    10    6    5    5   24   24   24   23
 
 The band stays clear, as in T15. Iterations 7 to 9 took 24 minutes each
 and cleared 21 markers between them, none at the corner or the edge. After
@@ -114,11 +114,33 @@ iteration 8, the 73 were:
   5 M3 markers against the power stacks of the spine's grid (x = 377 um);
 * 19 M3 markers elsewhere, 16 of them against the grid's power stacks.
 
-Most of what is left thus lies against the notch's obstruction, which the
-router reaches only from one side. T14 cleared its corner by its tenth
-iteration on a denser band, so the count there depends on how the band's
-wires approach the corner.
+The tenth iteration cleared every marker against the notch's obstruction
+and ended the route at 40 violations: 20 shorts and spacing markers between
+signal wires at the corner point, 5 M3 markers against the spine grid's
+stacks at the vertical edge and 15 more elsewhere. The route took 2 hours
+56 minutes in all.
 
-Not run: T15's fill, extraction and sign-off; T16's last iteration, the
-swap stage, extraction and sign-off, which follow from its routed
-database.
+Extraction and the swap stage
+-----------------------------
+
+The swap stage extracted T16's filled database and timed it with the repair
+constraints::
+
+    eco: routed: setup WNS -15.1 ps TNS -65.1 ps at slow, hold WNS -38.9 ps at slow and -28.1 ps at fast
+    eco: after setup swaps: setup WNS 5.0 ps TNS 0.0 ps at slow, hold WNS -38.9 ps at slow and -28.1 ps at fast
+    eco: 23 cells swapped to LVT on short hold paths
+    eco: after hold swaps: setup WNS -966.0 ps TNS -2574.5 ps at slow, hold WNS -38.9 ps at slow and -28.1 ps at fast
+
+T14 had read -104.1 ps of setup at the same point. The data path swaps met
+setup. The hold misses are at scan inputs (worst
+``u_xbar_final_5.rtn_tag[10]``, -38.9 ps at SS, and three more of
+``u_xbar_final_5`` at -18.6 to -28.3 ps), where scan chains enter the
+spine registers that are now clocked 80 ps late, and at scan inputs in the
+east request merge and the ingress (-9 to -15 ps). The step that swaps
+SLVT cells on short hold paths back to LVT then took the worst setup to
+-966.0 ps, which the step's own check at each swapped cell should prevent;
+the cause is not yet found, so the stage was stopped there and wrote no
+database. Its first run on T14 had swapped no cell in that step.
+
+Not run: T15's fill, extraction and sign-off; T16's swap stage to its end,
+its final database and its sign-off.

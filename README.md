@@ -37,10 +37,12 @@ for: wire values fitted to that extraction, clock feeds buffered every
 60 um, the return registers beside each slice clocked 80 ps late, both
 resets timed as in shift, and a stage after the route that mends extracted
 misses by threshold swaps alone. Its global route ends at -1.0 ps of setup
-and +8.3/+4.0 ps of hold with no overflow, and its detailed route had 70
-violations after nine iterations, 31 at the corner point and 23 along the
-notch's vertical edge, against the notch's routing obstruction. Its swap
-stage, extraction and sign-off have not run. Every miss is listed with its figure
+and +8.3/+4.0 ps of hold with no overflow, and its detailed route at 40
+violations after ten iterations, 20 of them at the corner point and 20 M3
+markers against the grid's stacks. After extraction it reads -15.1 ps of
+setup (T14: -104.1 ps), which the swap stage's data path swaps met, and
+-38.9/-28.1 ps of hold at scan inputs. The swap stage's hold step then broke
+setup, so it was stopped and T16 has no final database yet. Every miss is listed with its figure
 in `signoff/pending`. Each figure below names the run that made it, and
 figures that rest on the typical-only SRAM views are estimates. The runs
 B7, B8 and T8 in `runs/signoff.csv` stand for the RTL before the counter
@@ -52,8 +54,8 @@ gating (review row L10) and the spine's drop registers (L16).
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
 | Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps, east +0.3 ps, sign-off, routed | B9j |
 | Slice hold at FF and SS, every mode | no negative slack | north +3.8 ps, east +2.4 ps at FF, sign-off, routed | B9j |
-| Top setup at SS, 943 ps | no negative slack | -1.0 ps at global route on the fitted wire values (T16); -104.1 ps after extraction in T14 | T16, T14 |
-| Top hold at SS and FF | no negative slack | +8.3 ps (SS) and +4.0 ps (FF) at global route (T16); -13.3 ps (SS) and -45.1 ps (FF) after extraction, -81.0 ps in shift (T14) | T16, T14 |
+| Top setup at SS, 943 ps | no negative slack | -15.1 ps after extraction, +5.0 ps after the swap stage's data path swaps (flow timing, T16); -104.1 ps after extraction in T14 | T16, T14 |
+| Top hold at SS and FF | no negative slack | -38.9 ps (SS) and -28.1 ps (FF) after extraction, at scan inputs (flow timing, T16) | T16 |
 | Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.6 ps | B9j |
 | SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
 | Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
@@ -65,7 +67,7 @@ gating (review row L10) and the spine's drop registers (L16).
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j |
-| Top routing violations | none | 70 after nine router iterations, none in the band, 31 at the notch's inner corner and 23 along its vertical edge (T16); 62 after five in T15, stopped for T16; T14: 100 after ten, 85 in the band | T16, T15, T14 |
+| Top routing violations | none | 40 after ten router iterations, none in the band, 20 at the notch's inner corner and 20 M3 markers against the grid's stacks (T16); T14: 100 after ten, 85 in the band | T16, T14 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make

@@ -69,6 +69,65 @@ proc report_fresh {title} {
   report_stage $title
 }
 
+# Measure how much earlier the shift mode counts its scan inputs and resets
+# Each mode's constraints count these ports from the register nearest its
+# own mean clock arrival, and the test controls' shift values move that
+# mean: after T16's ECO the shift reference sat 17.0 ps (SS) earlier than
+# the functional one, and u_slice_7's scan inputs, met here at +3.8 ps in
+# the repair constraints, missed hold by 19.1 ps in shift. Paths from these
+# ports aim at the hold target plus the difference at each corner.
+proc reference_arrival {clock} {
+  set words [at_mean_arrival $clock]
+  set pin [lindex $words [expr {[lsearch $words -reference_pin] + 1}]]
+  set times [dict create]
+  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] {
+    dict set times $corner [expr {$time * 1e12}]
+  }
+  return [list [get_full_name $pin] $times]
+}
+set shift_ports [dict create rst_n clk reg_rst_n reg_clk {scan_in[67]} reg_clk]
+for {set chain 0} {$chain < 67} {incr chain} {
+  dict set shift_ports "scan_in\[$chain\]" clk
+}
+set functional [dict create]
+foreach clock {clk reg_clk} {
+  dict set functional $clock [reference_arrival $clock]
+}
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set shift [dict create]
+foreach clock {clk reg_clk} {
+  dict set shift $clock [reference_arrival $clock]
+}
+set_case_analysis 0 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set shift_offset [dict create]
+set max_offset 0.0
+foreach clock {clk reg_clk} {
+  lassign [dict get $functional $clock] functional_pin functional_times
+  lassign [dict get $shift $clock] shift_pin shift_times
+  foreach corner {slow fast} {
+    set offset [expr {max(0.0, [dict get $functional_times $corner] - [dict get $shift_times $corner])}]
+    dict set shift_offset $clock $corner $offset
+    set max_offset [expr {max($max_offset, $offset)}]
+  }
+  puts [format "eco: %s reference %s, in shift %s, %.1f ps earlier at slow and %.1f ps at fast" $clock \
+    $functional_pin $shift_pin [dict get $shift_offset $clock slow] [dict get $shift_offset $clock fast]]
+}
+
+# The extra hold target in ps of a path launched at a pin, at one corner or
+# the larger of both
+proc shift_extra {start {corner ""}} {
+  global shift_ports shift_offset
+  if {![dict exists $shift_ports $start]} {
+    return 0.0
+  }
+  set offsets [dict get $shift_offset [dict get $shift_ports $start]]
+  if {$corner eq ""} {
+    return [expr {max([dict get $offsets slow], [dict get $offsets fast])}]
+  }
+  return [dict get $offsets $corner]
+}
+
 # List the pins of each signal net, to find the nets that the delay cells
 # change
 proc net_pins {block} {
@@ -364,9 +423,14 @@ dict for {end_pin slack} [endpoints max 0] {
   puts [format "eco: setup %s at %.1f ps, launched at %s" $end_pin $slack $start]
   mend max $end_pin $start 0.0
 }
-dict for {end_pin slack} [endpoints min $hold_target] {
-  puts [format "eco: hold %s at %.1f ps" $end_pin $slack]
-  mend min $end_pin $end_pin $hold_target
+dict for {end_pin slack} [endpoints min [expr {$hold_target + $max_offset}]] {
+  lassign [slack_at min $end_pin] slack start
+  set target [expr {$hold_target + [shift_extra $start]}]
+  if {$slack >= $target} {
+    continue
+  }
+  puts [format "eco: hold %s at %.1f ps, launched at %s, target %.1f ps" $end_pin $slack $start $target]
+  mend min $end_pin $end_pin $target
 }
 puts "eco: [llength $swaps] clock cells swapped to SLVT"
 
@@ -382,13 +446,17 @@ report_fresh "eco: after clock swaps"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set slow_delays {30 40 70 110 170}
-set margin [expr {$hold_target * 1e-12}]
 set mended 0
 for {set round 1} {$round <= 20} {incr round} {
   set misses {}
   foreach scene {fast slow} {
     set scale [expr {$scene eq "fast" ? 1.0 : 2.5}]
-    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 \
+                   -slack_max [expr {$hold_target + $max_offset}]] {
+      set need [expr {$hold_target + [shift_extra [launch_pin [$end path]] $scene] - [$end slack] * 1e12}]
+      if {$need <= 0} {
+        continue
+      }
       set pins {}
       foreach pin [[$end path] pins] {
         set name [get_full_name $pin]
@@ -397,7 +465,7 @@ for {set round 1} {$round <= 20} {incr round} {
         }
         lappend pins [list $name [$pin is_load]]
       }
-      lappend misses [list [expr {($margin - [$end slack]) * 1e12 / $scale}] $pins]
+      lappend misses [list [expr {$need / $scale}] $pins]
     }
   }
   if {[llength $misses] == 0} {

@@ -5,6 +5,14 @@
 # router keeps every other wire. The nets of markers that stand after a
 # route lose their wires and are routed again from fresh guides, up to
 # TOP_ECO_REROUTE_ROUNDS times. The rows are then filled again.
+#
+# A router session started on a routed database reads every kept wire of a
+# clock net at the net's non-default spacing, the tapered ends at its pins
+# too: the database keeps no taper. T16's ECO route flagged 349 such ends
+# against the rails and its neighbours, none of them a marker in the route
+# that drew them, and could move neither side. The kept nets' rules are
+# therefore set aside while the router runs and restored before the
+# database is written; the nets it routes keep theirs.
 
 source [file join [file dirname [info script]] load.tcl]
 source $top_dir/layers.tcl
@@ -51,59 +59,6 @@ proc drop_wired_guides {block} {
   }
   return $kept
 }
-# Route the nets without wires globally
-# eco.tcl took their wires off, and this router has seen no swap, so it
-# routes these nets alone.
-set unwired {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend unwired $net
-  }
-}
-# A net that eco.tcl created has no guides, and a router that starts on
-# the database does not know it (T16: the 38 delay cells' output nets got
-# no guides). Each is made again while the router watches, which then
-# routes it as a new net.
-global_route -start_incremental
-set routed {}
-set remade 0
-foreach net $unwired {
-  if {[llength [$net getGuides]] == 0} {
-    set name [$net getName]
-    set iterms [$net getITerms]
-    foreach iterm $iterms {
-      $iterm disconnect
-    }
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    incr remade
-  }
-  grt::add_net_to_route $net
-  lappend routed $net
-}
-set unwired $routed
-puts "eco route: $remade new nets made again for the global router"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
-set unguided {}
-foreach net $unwired {
-  if {[llength [$net getGuides]] == 0} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "eco route: [llength $unguided] of [llength $unwired] nets to route have no guides: [lrange $unguided 0 9]"
-}
-set after 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    incr after
-  }
-}
-puts "eco route: [llength $unwired] nets without wires routed globally, $after without wires after it"
-puts "eco route: [drop_wired_guides $block] wired nets keep their wires"
 
 # List the signal nets whose kept wire is split on one of their own pins,
 # that is where two pieces of the wire meet on a pin shape and one of them
@@ -161,27 +116,117 @@ proc split_pin_nets {block} {
   return $nets
 }
 
-# Route each net whose kept wire is split on one of its pins from fresh
-# guides. The router's first iterations read the end at the split as a pin
+# Make a net again with its pins, signal type and non-default rule
+# A router that starts on the database does not route a net that it read
+# there, but routes one made while it watches (T16: the 38 delay cells'
+# output nets, which eco.tcl made, got no guides, and neither did four
+# kept nets whose wires were taken off after it started). A port net is
+# not made again; it keeps the guides that the database holds.
+proc remake_net {block net} {
+  if {[llength [$net getBTerms]] > 0} {
+    error "eco route: [$net getName] has a port and cannot be made again"
+  }
+  set name [$net getName]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Route the given nets globally, each made again while the router watches,
+# and fail if one of them gets no guides
+proc route_globally {block nets} {
+  global_route -start_incremental
+  set made {}
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getBTerms]] == 0} {
+      set net [remake_net $block $net]
+    }
+    grt::add_net_to_route $net
+    lappend made $net
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/reports/congestion_eco.rpt
+  set unguided {}
+  foreach net $made {
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "eco route: [llength $unguided] of [llength $made] nets to route have no guides: [lrange $unguided 0 9]"
+  }
+  return $made
+}
+
+# Set aside the non-default rules of the nets that keep their wires, that
+# is the wired nets without guides (see the head of this file)
+set set_aside [dict create]
+proc set_rules_aside {block} {
+  global set_aside
+  set count 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+      dict set set_aside [$net getName] [$rule getName]
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "eco route: non-default rules of $count kept nets set aside for the router"
+}
+proc restore_rules {block} {
+  global set_aside
+  dict for {name rule} $set_aside {
+    [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule $rule]
+  }
+  puts "eco route: non-default rules of [dict size $set_aside] nets restored"
+}
+
+# Take the wires off each net whose kept wire is split on one of its pins
+# The router's first iterations read the end at the split as a pin
 # connection, and the worker whose box edge falls on it finds none of the
 # pin's access points inside its box and stops with DRT-1231 (T16's first
-# ECO route, at a scan enable pin in the ingress).
+# ECO route, at a scan enable pin in the ingress). These nets are routed
+# with the others from fresh guides.
 set split [split_pin_nets $block]
-if {[llength $split] > 0} {
-  global_route -start_incremental
-  foreach net $split {
-    odb::dbWire_destroy [$net getWire]
-    grt::add_net_to_route $net
-  }
-  global_route -end_incremental -allow_congestion
-  drop_wired_guides $block
+foreach net $split {
+  odb::dbWire_destroy [$net getWire]
 }
 puts "eco route: wires taken off [llength $split] nets split on a pin"
+
+# Route the nets without wires globally
+# eco.tcl took their wires off, and this router has seen no swap, so it
+# routes these nets alone.
+set unwired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unwired $net
+  }
+}
+set unwired [route_globally $block $unwired]
+puts "eco route: [llength $unwired] nets without wires routed globally"
+puts "eco route: [drop_wired_guides $block] wired nets keep their wires"
 
 # Route in detail
 set end_iter $::env(TOP_ECO_ROUTE_ITER)
 set drc_report $build_dir/reports/5_4_eco_drc.rpt
 set route_args [list -output_maze $build_dir/maze_eco.log -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1]
+set_rules_aside $block
 detailed_route -output_drc $drc_report {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 puts "eco route: $violations routing violations after the first route"
@@ -191,17 +236,13 @@ set round 0
 while {$violations > 0 && $round < $::env(TOP_ECO_REROUTE_ROUNDS)} {
   incr round
   set names [marker_nets $block $drc_report]
-  global_route -start_incremental
+  set nets {}
   foreach name $names {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    grt::add_net_to_route $net
+    lappend nets [$block findNet $name]
   }
-  global_route -end_incremental -allow_congestion
+  route_globally $block $nets
   drop_wired_guides $block
+  set_rules_aside $block
   puts "eco route: round $round routes [llength $names] nets at $violations markers again: [lrange $names 0 19]"
   set drc_report $build_dir/reports/5_4_eco_drc_$round.rpt
   detailed_route -output_drc $drc_report {*}$route_args
@@ -214,6 +255,7 @@ set antenna_round 0
 while {[check_antennas] && $antenna_round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas
   global_connect
+  set_rules_aside $block
   detailed_route -output_drc $drc_report {*}$route_args
   incr antenna_round
 }
@@ -222,6 +264,19 @@ set violations [drt::detailed_route_num_drvs]
 puts "eco route: $violations routing violations after $round rerouting and $antenna_round antenna rounds"
 if {[file exists $drc_report]} {
   file copy -force $drc_report $build_dir/reports/5_4_eco_drc_final.rpt
+}
+
+restore_rules $block
+
+# Fail if a signal net is left without wires
+set open {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  error "eco route: [llength $open] nets without wires after the route: [lrange $open 0 9]"
 }
 
 # Fill the rows again, as the fill stage does

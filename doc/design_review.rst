@@ -8,7 +8,7 @@ M7 come from that review. D1 to D6 were found later, while the units were
 designed, and were reviewed the same way. L1 to L3 were found by the first
 layout runs. L4 to L6 were found when the fixes of L1 and L2 were reviewed
 the same way. L7 to L9 were found by the top's first run to GDS, L10 to
-L18 by the first full sign-off of every level, and L19 to L31 by the runs
+L18 by the first full sign-off of every level, and L19 to L34 by the runs
 that followed it.
 
 The last column names what shows the fix: a testbench run, one of the two
@@ -566,3 +566,51 @@ project's scripts.
        guides, new nets are made again for a fresh global router, and
        nets split on a pin are routed again.
      - run T16 (ECO)
+   * - L32
+     - The ECO's detailed route of 107 nets from a fresh router session
+       ended at 397 markers on T16, 349 of them naming clock nets that it
+       never touched, mostly M2 spacing to the rails at their pins. The
+       router reads each kept wire of a clock net at the net's
+       non-default (double) spacing, the ends that the route tapered to
+       the default rule at the pins too, since the database keeps no
+       taper, and it cannot move a kept net. Four kept nets whose wires
+       were split on a pin were also left without wires: the global
+       router that had started on the database gave them no guides, and
+       the check of guides covered only the other nets.
+     - serious
+     - The route's session sets the non-default rules of the kept nets
+       aside while the router runs and restores them before it writes;
+       every net that it routes is made again while the global router
+       watches, with its signal type and rule, and the stage fails if one
+       lacks guides or if a signal net is left without wires. Nets at the
+       markers that stand are routed again from fresh guides, kept clock
+       nets among them.
+     - run T16 (second ECO: 49 markers after its first route of 332 nets)
+   * - L33
+     - The shift mode counts its scan inputs and resets from the register
+       nearest its own mean clock arrival, and the test controls' shift
+       values move that mean: on T16 the shift reference sat 22.1 ps (SS)
+       and 10.9 ps (FF) earlier than the one of the repair constraints.
+       The ECO met ``u_slice_7``'s scan inputs at +3.8 ps there, and
+       shift then missed hold by 19.1 ps.
+     - serious
+     - The ECO measures both references in its own session, with the test
+       controls at their shift values and back, and aims the paths from
+       scan inputs and resets at the hold target plus the difference at
+       each corner.
+     - run T16 (second ECO: shift hold +6.1/+4.4 ps in the final flow
+       reports)
+   * - L34
+     - Flat timing counts the top's port budgets from the mean clock
+       arrival of every register in the block, the slices' 37,704 among
+       them, while the top's own timing counts them from its 7,787
+       registers: 713.3 ps at SS against 757.9 ps for the whole block
+       (T16 after its first ECO). The SM
+       issue inputs pass the top unregistered into the slices' hold
+       buffers, so in the flat view their 470 ps budget leaves the
+       slices' issue registers 53.9 ps short at SS.
+     - moderate
+     - Open: the budgets of the unregistered SM inputs and the reference
+       of the flat view are to be settled together; listed in the
+       pending rows with the flat timing.
+     - ``make check-flat`` on T16 (FAIL, setup -53.9 ps)

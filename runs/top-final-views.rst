@@ -219,17 +219,30 @@ and 17 shorts, 313 on M2 and 59 on M1, 314 of them against VDD or VSS and
 nets and the ingress's 15 delay cells are, and 192 elsewhere. The clock
 nets that they name were not among the 107, so the router's first
 iterations, which keep every wired net, flagged clock wires that T16's own
-route had left clean. Why a router session started on the routed database
-reads those wires as too close to the rails is not yet found; the
-non-default rule of the clock nets (double spacing) is the first thing to
-check. The ECO's database is worse to route than the one it started from,
-so T16's best routed database stays its route and fill (40 violations),
-whose timing misses the flow reports above list.
+route had left clean.
 
-Final flow reports
-------------------
+The cause was found after the run (review row L32). The wires of those
+clock nets are the same in T16's routed database and in the ECO's (their
+shapes were compared at three markers), and the clock nets carry the
+clock tree's non-default rule, double spacing on M1 to M9. The router
+tapers a clock net to the default rule where it meets a pin, but the
+database keeps no taper: a router session that reads the wires from the
+database checks every piece of them at double spacing, so the tapered
+ends at the pins came out too close to the rails, and the router can move
+neither the rail nor a kept net, which has no guides. Four more nets, the
+ones split on a pin, were left without wires: their wires were taken off
+after the global router had started, and it gave them no guides; the
+final extraction then found no parasitics on them, which is why flat
+timing reported four drivers without parasitics.
 
-The final stage wrote and extracted the ECO's filled database and timed
+The first ECO's database is worse to route than the one it started from,
+and its final flow reports below miss hold; it is superseded by the
+second ECO.
+
+Final flow reports after the first ECO
+--------------------------------------
+
+The final stage wrote and extracted the first ECO's filled database and timed
 each mode at SS and FF (``make -f flow/top/Makefile final THREADS=14``)::
 
     final: setup WNS -20.8 ps TNS -35.8 ps at slow, hold WNS -21.2 ps at slow and -11.2 ps at fast, 55154 cells, 5725 hold buffers
@@ -252,17 +265,84 @@ The run used ``TOP_ECO_REROUTE_ROUNDS=0`` on the command line, since each
 round repeats the eight iterations (about an hour); the committed default
 is 2.
 
-Flat timing
------------
+Flat timing after the first ECO
+-------------------------------
 
-``make check-flat`` on T16's final netlist and parasitics with B9j's slices
-ended in FAIL with 14 problems in its six sessions: setup -53.9 ps at SS in
-func and mbist (``u_slice_3/u_slice.u_issue.g_slot[0].addr_q[12]``), hold
--7.7 ps at SS (``u_slice_3/u_slice.return_valid``) and -3.6 ps at FF in
-every mode, and in each session four drivers without parasitics, among
-them ``clkdelay_604/Y``, ``load_slew38997/Y`` and ``place22160/Y``, whose
-nets the ECO route took off a split pin and routed again. These paths are
-not yet read.
+``make check-flat`` on T16's final netlist and parasitics after the first
+ECO, with B9j's slices, ended in FAIL with 14 problems in its six
+sessions: setup -53.9 ps at SS in func and mbist
+(``u_slice_3/u_slice.u_issue.g_slot[0].addr_q[12]``), hold -7.7 ps at SS
+(``u_slice_3/u_slice.return_valid``) and -3.6 ps at FF in every mode, and
+in each session four drivers without parasitics (``clkdelay_604/Y``,
+``load_slew38997/Y``, ``place22160/Y`` and ``u_slice_0``'s unloaded clock
+loads aside), the nets that the first ECO left without wires.
 
-Not run: T15's fill, extraction and sign-off; T16's sign-off, IR total and
-the scan and BIST simulations on its final netlist.
+The setup path was read: it runs from the port ``sm3_iss_addr[12]``,
+counted 470 ps after the reference register at 814.1 ps, through the top's
+input buffer and four of the slice's own hold cells (about 300 ps), to an
+issue register clocked at 688.4 ps. The flat view's reference is the
+register nearest the mean of every register in the block (757.9 ps at
+SS, the slices' 37,704 among them) where the top's own timing takes the
+mean of its 7,787 (713.3 ps), so the SM inputs, which pass the top
+unregistered, lose about 45 ps more in the flat view (review row L34).
+The hold miss at ``return_valid`` was not read.
+
+Second ECO
+----------
+
+The second ECO (flow of commit ``b76c254``) sets the kept nets'
+non-default rules aside while its router runs, routes the split nets with
+the others from fresh guides, makes every net that it routes again while
+the global router watches and fails if one lacks guides or if a signal
+net is left without wires (review row L32). Its hold step measures the
+shift reference against the repair constraints' one in its own session,
+22.1 ps earlier at SS and 10.9 ps at FF on T16 (review row L33), and aims
+the paths from scan inputs and resets at the hold target plus that
+difference; the hold target went from 2 to 4 ps::
+
+    eco: clk reference u_ingress.arrival_tag[19]$_DFF_P_/CLK, in shift u_ingress.entry_next[244]$_DFFE_PP_/CLK, 22.1 ps earlier at slow and 10.9 ps at fast
+    eco: after setup swaps: setup WNS 5.0 ps TNS 0.0 ps at slow, hold WNS -38.9 ps at slow and -28.1 ps at fast
+    eco: 20 cells swapped to LVT on short hold paths
+    eco: 111 clock cells swapped to SLVT
+    eco: after clock swaps: setup WNS 3.2 ps TNS 0.0 ps at slow, hold WNS -13.2 ps at slow and -19.8 ps at fast
+    eco: 148 delay cells added on short hold paths in 2 rounds
+    eco: after hold cells: setup WNS 3.2 ps TNS 0.0 ps at slow, hold WNS 5.4 ps at slow and 4.0 ps at fast, 55264 cells, 5835 hold buffers
+    eco: 328 nets to route in detail
+
+The 148 delay cells (138 HB1, 8 HB2, one HB3 and one BUFx2) went to the
+ingress (58), the east request merge (44), the return registers beside
+the slices (23), the crossbar (9), the north request merge (7) and the
+spine's merge, register block and register port (7). With seven
+router iterations and no round of routing again (run on the flow of
+commit ``b76c254``), the route of the 332 nets (the four split nets
+among them) took 18 minutes::
+
+    iteration        0     1     2     3     4     5     6     7
+    markers        878   177   112    67    72    52    66    49
+
+Its first two iterations took 6 minutes each over the whole die and each
+later one under a minute. Of the 49 markers, 27 are shorts and 22
+spacing markers, on M3 (21), M5 and M6 (19), M7, M4 and M2; 37 lie
+within x = 340 to 420 um and y = 440 to 580 um, along the notch's
+vertical edge, 10 are M3 shorts and spacing markers against the rails at
+the grid's stacks near the top edge (y = 602 to 608 um), as in T16's own
+route, and 29 name one of two kept clock nets of the ingress,
+``clknet_0_u_ingress.g_entry[8].entry_clk`` and
+``clknet_2_0_0_u_ingress.g_entry[0].entry_clk``, whose wires the router
+could not move. The final flow reports::
+
+    final: setup WNS -1.7 ps TNS -1.7 ps at slow, hold WNS 6.1 ps at slow and -1.8 ps at fast, 55264 cells, 5835 hold buffers
+    func slow: setup WNS 5.4 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    func fast: setup WNS 192.7 ps TNS 0.0 ps, hold WNS -1.7 ps TNS -1.7 ps
+    shift slow: setup WNS 5740.5 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    shift fast: setup WNS 5851.1 ps TNS 0.0 ps, hold WNS 4.4 ps TNS 0.0 ps
+    mbist slow: setup WNS 5.4 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    mbist fast: setup WNS 192.7 ps TNS 0.0 ps, hold WNS -1.7 ps TNS -1.7 ps
+
+Setup is met in every mode, and shift hold at ``u_slice_7``'s scan inputs
+now holds +6.1/+4.4 ps. One endpoint misses hold at FF in func and mbist,
+``u_ingress.g_entry[12].data[21]`` (SI, -1.7 ps), which the ECO had left
+above its target: it is launched from ``g_entry[8]``'s tree, one of the
+two clock nets at the markers. The nets at the markers, these clock nets
+among them, are therefore routed again from fresh guides, up to two
+rounds, with ten iterations a route (``eco.mk``).

@@ -14,12 +14,12 @@ export TOP_ECO_CLOCK_DEPTH = 6
 export TOP_ECO_FEED_DEPTH = 24
 
 # Detailed route of the ECO: iterations of each route, and how many times
-# the nets at standing markers are routed again from fresh guides. T16's
-# route ran iterations 0 to 6 on 14 threads in 5 to 22 min each, and each
-# later one on about one thread in 24 min, so the ECO stops after 7. A
-# round of routing again repeats the first two iterations over the whole
-# die, 15 min each on T16's ECO route, and the markers that stand there,
-# at the notch's corner point, stood through T16's ten iterations, so no
-# round is run.
-export TOP_ECO_ROUTE_ITER = 7
-export TOP_ECO_REROUTE_ROUNDS = 0
+# the nets at standing markers are routed again from fresh guides. With
+# the kept nets' rules set aside, T16's ECO route ran its first two
+# iterations over the whole die in 6 min each on 14 threads and each later
+# one in under a minute, and ended at 49 markers, most of them shorts
+# between routed nets and two kept clock nets of the ingress, which the
+# router cannot move since they have no guides. The nets at the markers,
+# those clock nets among them, are therefore routed again, twice at most.
+export TOP_ECO_ROUTE_ITER = 10
+export TOP_ECO_REROUTE_ROUNDS = 2

@@ -13,13 +13,8 @@ export TOP_ECO_HOLD_TARGET = 4
 export TOP_ECO_CLOCK_DEPTH = 6
 export TOP_ECO_FEED_DEPTH = 24
 
-# Detailed route of the ECO: iterations of each route, and how many times
-# the nets at standing markers are routed again from fresh guides. With
-# the kept nets' rules set aside, T16's ECO route ran its first two
-# iterations over the whole die in 6 min each on 14 threads and each later
-# one in under a minute, and ended at 49 markers, most of them shorts
-# between routed nets and two kept clock nets of the ingress, which the
-# router cannot move since they have no guides. The nets at the markers,
-# those clock nets among them, are therefore routed again, twice at most.
+# Iterations of the ECO's detailed route. With the kept nets' rules set
+# aside, T16's ECO route ran its first two iterations over the whole die in
+# 6 min each on 14 threads and each later one in under a minute, down to
+# 49 markers after the eighth and 18 after the tenth.
 export TOP_ECO_ROUTE_ITER = 10
-export TOP_ECO_REROUTE_ROUNDS = 2

@@ -2,9 +2,12 @@
 #
 # Routes in detail the nets that eco.tcl took the wires off: the delay
 # cells' nets and the nets at the detailed route's markers. The
-# router keeps every other wire. The nets of markers that stand after a
-# route lose their wires and are routed again from fresh guides, up to
-# TOP_ECO_REROUTE_ROUNDS times. The rows are then filled again.
+# router keeps every other wire. The rows are then filled again.
+#
+# The nets at markers that stand are not routed again in this session:
+# on T16 a round that took their wires off, made them again for the global
+# router and called the detailed router a second time stopped with signal
+# 11 at the start of its second iteration.
 #
 # A router session started on a routed database reads every kept wire of a
 # clock net at the net's non-default spacing, the tapered ends at its pins
@@ -18,30 +21,6 @@ source [file join [file dirname [info script]] load.tcl]
 source $top_dir/layers.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
-
-# List the signal nets that the markers of a router report name, port nets
-# aside, as eco.tcl does
-proc marker_nets {block report} {
-  set nets [dict create]
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {srcs:(.*)} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [$block findNet [string map {\\ {}} $name]]
-          if {$net eq "NULL"} {
-            set net [$block findNet $name]
-          }
-          if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] == 0} {
-            dict set nets [$net getName] 1
-          }
-        }
-      }
-    }
-  }
-  close $file
-  return [dict keys $nets]
-}
 
 # Keep the wired nets as they are
 # The database holds the global route's guides of every net. With guides, a
@@ -231,25 +210,6 @@ detailed_route -output_drc $drc_report {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 puts "eco route: $violations routing violations after the first route"
 
-# Route the nets at the markers again from fresh guides
-set round 0
-while {$violations > 0 && $round < $::env(TOP_ECO_REROUTE_ROUNDS)} {
-  incr round
-  set names [marker_nets $block $drc_report]
-  set nets {}
-  foreach name $names {
-    lappend nets [$block findNet $name]
-  }
-  route_globally $block $nets
-  drop_wired_guides $block
-  set_rules_aside $block
-  puts "eco route: round $round routes [llength $names] nets at $violations markers again: [lrange $names 0 19]"
-  set drc_report $build_dir/reports/5_4_eco_drc_$round.rpt
-  detailed_route -output_drc $drc_report {*}$route_args
-  set violations [drt::detailed_route_num_drvs]
-  puts "eco route: $violations routing violations after round $round"
-}
-
 # Repair antennas that routing left, then route the changed nets again
 set antenna_round 0
 while {[check_antennas] && $antenna_round < $::env(ROUTE_ANTENNA_ROUNDS)} {
@@ -261,7 +221,7 @@ while {[check_antennas] && $antenna_round < $::env(ROUTE_ANTENNA_ROUNDS)} {
 }
 check_antennas -report_file $build_dir/reports/eco_antennas.log
 set violations [drt::detailed_route_num_drvs]
-puts "eco route: $violations routing violations after $round rerouting and $antenna_round antenna rounds"
+puts "eco route: $violations routing violations after $antenna_round antenna rounds"
 if {[file exists $drc_report]} {
   file copy -force $drc_report $build_dir/reports/5_4_eco_drc_final.rpt
 }

@@ -208,6 +208,33 @@ East's capture 4 again leaves 98 flip-flops unknown (north: none); the
 check passes, and the unknowns were not looked into. Memory BIST has not
 been repeated on these netlists.
 
+The top of T16 with both slices of B9j (N6)
+-------------------------------------------
+
+T16's final database after its second ECO (flow of commit ``462cf44``)
+took both checks on its final netlist, the top's scan chains with the
+slices as black boxes and memory BIST over all 80 macros with the north
+netlist in ``u_slice_0`` to ``u_slice_3`` and the east netlist in
+``u_slice_4`` to ``u_slice_7`` (``scripts/check_scan.sh`` as in ``make
+check-final-scan``, top only, and ``make check-final-bist``)::
+
+   scan: 4 chains on 2 clocks, longest 2596 flip-flops, 5224 shifts
+   scan: capture 4: 3618 flip-flops took D, 3960 held with their clock gated, 294 unknown
+   scan: 5651 of 7872 flip-flops took D in at least one of 4 captures
+   scan: chain 64: 2595 flip-flops on clk, scan_out inverted, 5353 shift compares, 0 errors, 9227 capture compares, 0 errors, pass
+   scan: chain 67: 85 flip-flops on reg_clk, scan_out inverted, 5353 shift compares, 0 errors, 340 capture compares, 0 errors, pass
+   scan: SCAN PASS: 4 chains
+   bist: clean: BIST PASS: 80 macros tested, BIST_STATUS 0000ff00
+   bist: fault run, stuck-at-0 at bit 17 of word 77 in u_slice_3 u_buffer_ram_5, expecting fault
+   bist: fault: BIST_FAIL_3 = 020, expected 020
+   bist: PASS: 80 macros clean, and the planted cell found in u_slice_3 u_buffer_ram_5 alone
+
+Chains 65 and 66 pass as 64 does. The top's chains 0 to 63 run through
+the slices, whose own chains N5 covers. The capture cycles leave 294 to
+665 of the top's flip-flops unknown; the check passes, and the unknowns
+were not looked into. The slices' scan and reset checks were not run
+again, since their final databases are B9j's (N5).
+
 Hand-off views
 --------------
 

@@ -343,6 +343,58 @@ Setup is met in every mode, and shift hold at ``u_slice_7``'s scan inputs
 now holds +6.1/+4.4 ps. One endpoint misses hold at FF in func and mbist,
 ``u_ingress.g_entry[12].data[21]`` (SI, -1.7 ps), which the ECO had left
 above its target: it is launched from ``g_entry[8]``'s tree, one of the
-two clock nets at the markers. The nets at the markers, these clock nets
-among them, are therefore routed again from fresh guides, up to two
-rounds, with ten iterations a route (``eco.mk``).
+two clock nets at the markers.
+
+The same ECO was then run with ten iterations and two rounds that route
+the nets at the standing markers again (the committed ``eco.mk`` of commit
+``ed91a8a``; the first session's figures repeat exactly). Its ninth and
+tenth iterations took the route from 49 to 18 markers::
+
+    iteration        0     1     2     3     4     5     6     7     8     9
+    markers        878   177   112    67    72    52    66    49    49    18
+
+Round 1 took the wires off the 16 nets at those markers, four kept clock
+nets of the ingress among them, made them again for the global router
+and called the detailed router a second time in the same session; it
+stopped with signal 11 at the start of its second iteration (65 markers
+after its first), and nothing was written. The database after the tenth
+iteration was then made again with ``TOP_ECO_REROUTE_ROUNDS=0`` on the
+command line, which left the first session's result in place (24
+minutes); the flow of commit ``462cf44`` drops the rounds and keeps ten
+iterations. This is T16's final database. Its 18 markers:
+
+* 9 about ``clknet_0_u_ingress.g_entry[8].entry_clk`` at x = 371 to 379
+  um, y = 530 to 561 um, the kept clock net that the router could not
+  move: spacing to two signal nets and two other entry clock nets on M5
+  and M7, four M6 spacing markers against obstructions at x = 371.6 um,
+  and one M7 short with the clock root net ``clk``;
+* 6 M3 shorts and spacing markers against VDD or VSS at the grid's
+  stacks (x = 203 and 343 to 355 um near y = 606 um, and two along the
+  notch's vertical edge), where a signal's M3 crosses the 1 x 6 cut
+  VIA23 and VIA34 arrays of a stack from M7 to the M2 rail, as in T16's
+  own route;
+* 1 M3 short between the spine's clock leaf
+  ``clknet_4_5__leaf_u_xbar_final_7.return_clk`` and VSS, one M3 spacing
+  marker of ``net37348`` against the entry 0 clock net, and one M2 short
+  between ``net20774`` and a delay cell's net at (415.0, 346.0) um.
+
+The final flow reports (``make -f flow/top/Makefile gds THREADS=14
+TOP_ECO_REROUTE_ROUNDS=0``)::
+
+    final: setup WNS -1.7 ps TNS -1.7 ps at slow, hold WNS 6.1 ps at slow and -1.8 ps at fast, 55264 cells, 5835 hold buffers
+    func slow: setup WNS 5.4 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    func fast: setup WNS 192.7 ps TNS 0.0 ps, hold WNS -0.7 ps TNS -0.7 ps
+    shift slow: setup WNS 5740.5 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    shift fast: setup WNS 5851.1 ps TNS 0.0 ps, hold WNS 4.4 ps TNS 0.0 ps
+    mbist slow: setup WNS 5.4 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    mbist fast: setup WNS 192.7 ps TNS 0.0 ps, hold WNS -0.7 ps TNS -0.7 ps
+
+Setup is met in every mode at SS, and hold in every mode but one
+endpoint at FF in func and mbist, ``u_ingress.g_entry[12].data[21]``
+(SI, -0.7 ps), launched from ``g_entry[8]``'s tree. The layout:
+
+.. image:: img/top_routed_t16.png
+   :width: 450
+
+(``scripts/gds_picture.py`` on T16's final GDS; the eight slices' GDS
+merged in.)

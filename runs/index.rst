@@ -423,17 +423,21 @@ each run gives the tool's own lines, the cause and what followed.
    * - T16
      - T15's placement with the fitted wire values, 60 um clock feeds, the
        spine registers clocked 80 ps late and the resets timed as in shift
-     - detailed route and fill; ECO with its route; final flow reports
-     - -15.1 after extraction; +5.0 after the ECO's swaps; +4.3 in func and mbist (final flow reports)
+     - detailed route and fill; first ECO with its route; second ECO with
+       its route (final database); final flow reports; sign-off
+     - -15.1 after extraction; +4.3 in func and mbist after the first ECO;
+       +5.4 in func and mbist after the second (final flow reports)
      - -0.065 after extraction; 0.000 (final, func)
-     - -38.9 (SS), -28.1 (FF) after extraction, at scan inputs; +2.1 (SS),
-       +2.0 (FF) after the ECO's swaps and 38 delay cells; final: -2.2 (SS), +2.0 (FF) in func,
-       shift -19.1 (SS), -6.4 (FF) at ``u_slice_7``'s scan inputs
+     - -38.9 (SS), -28.1 (FF) after extraction, at scan inputs; after the
+       first ECO -2.2 (SS) in func and shift -19.1 (SS) at ``u_slice_7``'s
+       scan inputs; after the second +6.1 (SS) and -0.7 (FF, one endpoint)
+       in func and mbist, shift +6.1 (SS) and +4.4 (FF)
      - 0
-     - 40 router violations after iteration 10, none in the band, 20 at
-       the corner, 20 M3 markers against the grid's stacks; the ECO's
-       route of 107 nets: 397, most of them clock nets against the rails
-     - 55,116 cells; 55,154 after the ECO
+     - 40 router violations after iteration 10, none in the band; the first
+       ECO's route: 397 (kept clock wires read at their non-default
+       spacing); the second's: 18 after iteration 10, 9 about a kept
+       ingress clock net and 6 M3 markers at the grid's stacks
+     - 55,116 cells; 55,264 after the second ECO
 
 Records:
 

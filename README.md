@@ -8,7 +8,7 @@ its SM and its warp woken. The block is eight slices of one RTL (`rlq_slice`,
 ten SRAM macros each, hardened in a north and an east floorplan variant) under
 a shared L-shaped top (`rlq_top`), in ASAP7 at 943 ps (1.06 GHz).
 
-![The top after routing (run T8), with the eight slices' layouts merged](runs/img/top_routed_t8.png)
+![The top after its second ECO (run T16), with the eight slices' layouts merged](runs/img/top_routed_t16.png)
 
 The specification is in `doc/`: the interface (ports, registers, resets and
 the outcome wherever requests meet), the plan (units, pipeline, floorplan,
@@ -28,29 +28,25 @@ a last stage that clocks a register with a hold miss earlier by threshold
 swaps on its clock branch, which keeps every wire (B9j: FF hold from -0.9
 to +2.4 ps). The same stage swapped one clock leaf on north (FF hold +2.6
 to +3.8 ps), whose B9j passes again. The top has been built on those
-final views. T15 routed with the band along the notch's top edge padded:
-after five router iterations it had 62 violations, none in the band and 38
-at the notch's inner corner, where wires from the band turn the corner to
-the link capture registers. T16 keeps T15's placement and takes the back-end
-changes that T14's comparison of its estimates with its extraction called
-for: wire values fitted to that extraction, clock feeds buffered every
-60 um, the return registers beside each slice clocked 80 ps late, both
-resets timed as in shift, and an ECO stage after the route. Its global
-route ends at -1.0 ps of setup and +8.3/+4.0 ps of hold with no overflow,
-and its detailed route at 40 violations after ten iterations, 20 of them
-at the corner point and 20 M3 markers against the grid's stacks. After
-extraction it reads -15.1 ps of setup (T14: -104.1 ps) and -38.9/-28.1 ps
-of hold at scan inputs. The ECO stage meets both in flow timing: threshold
-swaps on data paths and clock branches take setup to +5.0 ps and hold to
--13.2/-19.8 ps, and 38 delay cells at scan inputs take hold to +2.1/+2.0
-ps. Its detailed route of the 107 changed and marker nets, from a fresh
-router session, ends at 397 violations after eight iterations,
-nearly all within 20 um of the notch's vertical edge, most of them clock
-nets against the rails, so the ECO's database is worse to route than the
-route it started from; its final flow reports read, in the sign-off modes,
-setup +4.3 ps at SS in func and mbist, hold -2.2 ps at SS and +2.0 ps at
-FF, and shift hold -19.1 ps at SS and -6.4 ps at FF at `u_slice_7`'s scan
-inputs. T16's sign-off was not run. The top is not signed off. Every miss is listed with its figure
+final views. T16 (T15's placement with wire values fitted to T14's
+extraction, clock feeds buffered every 60 um, the return registers beside
+each slice clocked 80 ps late and both resets timed as in shift) ends its
+detailed route at 40 violations after ten iterations and reads -15.1 ps
+of setup and -38.9/-28.1 ps of hold after extraction. Its ECO stage then
+swaps thresholds on data paths and clock branches, adds 148 delay cells,
+and routes the 332 changed and marker nets in a router session of its
+own. That session sets the kept clock nets' non-default rules aside,
+since the database keeps no taper and a fresh router otherwise reads
+their tapered pin ends at double spacing (the first ECO's route: 397
+markers, review row L32). It aims the scan inputs at the shift mode's
+earlier reference (review row L33). T16's final database (flow of
+commit `ed91a8a` with its reroute rounds turned off on the command line,
+which commit `462cf44` makes the flow; its rebuild was not run) has 18
+router violations, 9 of them about one kept ingress
+clock net. Its final flow reports meet setup in every mode (+5.4 ps at
+SS) and hold at SS (+6.1 ps), and miss hold by 0.7 ps at one FF endpoint
+launched from that clock net. T16's sign-off
+@SIGNOFF@ The top is not signed off. Every miss is listed with its figure
 in `signoff/pending`. Each figure below names the run that made it, and
 figures that rest on the typical-only SRAM views are estimates. The runs
 B7, B8 and T8 in `runs/signoff.csv` stand for the RTL before the counter
@@ -62,8 +58,9 @@ gating (review row L10) and the spine's drop registers (L16).
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
 | Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps, east +0.3 ps, sign-off, routed | B9j |
 | Slice hold at FF and SS, every mode | no negative slack | north +3.8 ps, east +2.4 ps at FF, sign-off, routed | B9j |
-| Top setup at SS, 943 ps | no negative slack | +4.3 ps in func and mbist (final flow reports after the ECO, T16); -15.1 ps after extraction before it; -104.1 ps after extraction in T14 | T16, T14 |
-| Top hold at SS and FF | no negative slack | func -2.2 ps (SS) and +2.0 ps (FF), shift -19.1 ps (SS) and -6.4 ps (FF) at `u_slice_7`'s scan inputs (final flow reports after the ECO, T16); -38.9/-28.1 ps after extraction before it | T16 |
+| Top setup at SS, 943 ps | no negative slack | +5.4 ps in func and mbist (final flow reports and sign-off, T16 after its second ECO); -15.1 ps after extraction before the ECO | T16 |
+| Top hold at SS and FF | no negative slack | +6.1 ps at SS in every mode; -0.7 ps at FF at one endpoint, `u_ingress.g_entry[12].data[21]` (SI), in func, shift and mbist (sign-off, T16 after its second ECO) | T16 |
+| Flat timing across the levels | no negative slack in every mode at SS and FF | setup -62.2 ps at SS at the SM issue inputs into `u_slice_7` (flat view's later reference, review row L34), hold -7.1 ps (SS) and -3.2 ps (FF) into the slices' `return_valid` (`scripts/flat_timing.sh`) | T16, B9j |
 | Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.6 ps | B9j |
 | SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
 | Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
@@ -75,7 +72,7 @@ gating (review row L10) and the spine's drop registers (L16).
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j |
-| Top routing violations | none | 40 after T16's ten router iterations, none in the band, 20 at the notch's inner corner and 20 M3 markers against the grid's stacks; 397 after the ECO's route of 107 nets, most of them clock nets against the rails (T16) | T16 |
+| Top routing violations | none | 18 after the second ECO's ten router iterations: 9 about the kept clock net `clknet_0_u_ingress.g_entry[8].entry_clk`, 6 M3 markers at the grid's power stacks, 3 others (T16; its own route: 40) | T16 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make

@@ -398,3 +398,36 @@ endpoint at FF in func and mbist, ``u_ingress.g_entry[12].data[21]``
 
 (``scripts/gds_picture.py`` on T16's final GDS; the eight slices' GDS
 merged in.)
+
+Sign-off of T16's final database
+--------------------------------
+
+``signoff run signoff/rlq_top.toml -j 8 --out build/signoff/rlq_top``
+(1 h 48 min) on T16's final database after its second ECO::
+
+    SIGNOFF FAIL rlq_top (not signed off): 20 passed; failed: macros, ir, drc, electrical, levels, record; open: routing, lvs, slack, clocks
+
+* macros, drc, electrical and levels failed only on their pending rows,
+  under which nothing failed any more; the rows were removed. DRC passes
+  (867 of 4,332 windows, as the tool draws them).
+* slack: hold -0.7 ps at FF in func, shift and mbist at
+  ``u_ingress.g_entry[12].data[21]`` (SI); setup +5.4 ps.
+* clocks: port skew 75.7 ps at SS against 47.15 ps on 4 of 407 port
+  registers (``u_xbar_final_7.rtn_data[38]``), clock pin slew 78.2 ps at
+  TT on 19 pins (``u_ingress.arrival_data[144]``).
+* routing and LVS: the 18 router markers; LVS traces 4 shorts at them.
+* ir: could not run; the bump file's VDD and VSS sources at (34.58, 567.0)
+  and (59.58, 592.0) um lie on no M9 wire of T16's grid. Not looked into.
+* record: the figures in ``runs/signoff.csv`` are T8's; the run was not
+  recorded with ``--record``.
+* mutants passed its bar with two survivors at the top's draw, in
+  ``rlq_group_counters`` (``freed_gid == i`` stuck at 1) and
+  ``rlq_clock_gate`` (``~rst_n`` stuck at 0); neither has a better test
+  yet.
+
+Flat timing on the same database (``scripts/flat_timing.sh --jobs 3``):
+FAIL, setup -62.2 ps at SS at ``sm7_iss_mask[27]`` into ``u_slice_7``'s
+issue slots (review row L34), hold -7.1 ps at SS and -3.2 ps at FF into
+the slices' ``return_valid``, and every net annotated. Scan and memory
+BIST on its final netlist pass (N6). Not run: IR total, the hand-off
+views and the power ratio on this database.

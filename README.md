@@ -45,8 +45,12 @@ which commit `462cf44` makes the flow; its rebuild was not run) has 18
 router violations, 9 of them about one kept ingress
 clock net. Its final flow reports meet setup in every mode (+5.4 ps at
 SS) and hold at SS (+6.1 ps), and miss hold by 0.7 ps at one FF endpoint
-launched from that clock net. T16's sign-off
-@SIGNOFF@ The top is not signed off. Every miss is listed with its figure
+launched from that clock net. T16's sign-off (`signoff run signoff/rlq_top.toml`) ended in
+SIGNOFF FAIL with 20 groups passing, DRC among them: slack, clocks (port
+skew 75.7 ps at SS, clock pin slew 78.2 ps at TT), routing and LVS (4 shorts
+at the router's markers) are open, IR could not run (the bump file's
+sources lie off T16's M9 grid), and the record's figures are not yet
+written. The top is not signed off. Every miss is listed with its figure
 in `signoff/pending`. Each figure below names the run that made it, and
 figures that rest on the typical-only SRAM views are estimates. The runs
 B7, B8 and T8 in `runs/signoff.csv` stand for the RTL before the counter

@@ -5,14 +5,14 @@ SIGNOFF := signoff run
 SIGNOFF_CORES ?= 8
 VARIANTS := n e
 
-.PHONY: help model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases \
+.PHONY: help model sim bench mutants proofs coverage early ci signoff checks check-reset check-scan check-slvt cases \
         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total virus-activity \
         check-final-bist handoff handoff-n handoff-e handoff-top \
         slice-n slice-e top $(foreach v,$(VARIANTS),slice-$(v)-synth slice-$(v)-floorplan slice-$(v)-place slice-$(v)-views slice-$(v)-check slice-$(v)-cts slice-$(v)-route slice-$(v)-gds) \
         top-synth top-floorplan top-pdn top-place top-cts top-route top-gds
 
 help:
-	@echo "targets: model sim bench mutants coverage early ci signoff checks check-reset check-scan check-slvt cases"
+	@echo "targets: model sim bench mutants proofs coverage early ci signoff checks check-reset check-scan check-slvt cases"
 	@echo "         check-flat check-outline check-power check-final-scan check-final-reset check-final-slvt ir-maps check-ir-total virus-activity"
 	@echo "         slice-{n,e}-{synth,floorplan,place,views,check,cts,route,gds} slice-{n,e}"
 	@echo "         top-{synth,floorplan,pdn,place,cts,route,gds} top"
@@ -90,6 +90,11 @@ mutants:
 	$(SIGNOFF) signoff/rlq_slice.toml -D variant=e --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants-slice-e
 	$(SIGNOFF) signoff/rlq_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants-top
 
+# equivalence proofs of the mutants that no bench run can catch, each with a
+# mutant of the same logic that must fail
+proofs:
+	tests/proofs/run.sh
+
 # line and branch coverage of all bench runs together
 coverage:
 	$(SIGNOFF) signoff/rlq_slice.toml -D variant=n --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage-slice-n
@@ -118,7 +123,7 @@ check-slvt: slice-n-place slice-e-place top-place
 checks: check-reset check-scan check-slvt
 
 # everything that CI runs
-ci: bench mutants coverage slice-n-check early
+ci: bench mutants proofs coverage slice-n-check early
 	scripts/check_reset.sh
 
 # the project's own checks on the final layouts

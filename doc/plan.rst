@@ -1098,7 +1098,9 @@ where they stand. Each run prints its progress and ends with ``BENCH PASS`` or
        back-pressure, throughput and data.
    * - ``+test=burst``
      - Loads returned as runs of 8 for one slice at a time, at two returns
-       per cycle.
+       per cycle. The run starts with a one-line load in every group of every
+       slice, and groups are freed by a last beat and by the wake of a load
+       with mask 0 while all the others still wait for returns.
    * - ``+test=bist``
      - BIST on all 80 macros with a planted fault in ``u_buffer_ram_5`` of
        ``u_slice_3``, which must be the only failing macro.

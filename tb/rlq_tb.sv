@@ -1700,6 +1700,124 @@ module rlq_tb;
     target_pair = 1'b0;
   endtask
 
+  // Put a one-line load in both groups of every warp of every slice, so that all 128
+  // blocks are in use, and free warp 0's group 0 by its last beat, then by the wake of
+  // a load with mask 0, while every other group waits for returns. A new load then
+  // takes group 0 again and group 1 is freed the same two ways, so that every group
+  // is in flight across a freeing of each kind.
+  task automatic test_group_free();
+    return_mode_t saved_mode = return_mode;
+    int saved_delay = return_delay;
+    int saved_spread = return_spread;
+    rlq_load loads [SLICES][$];
+    rlq_load again [SLICES];
+    rlq_load zero [SLICES];
+    int next [SLICES];
+    int waited = 0;
+    bit all_requested;
+    rlq_report::note("group_free: one-line loads in both groups of every warp on every slice, returns held");
+    return_mode = RETURN_HOLD;
+    return_delay = 0;
+    return_spread = 0;
+    for (int w = 0; w < WARPS; w++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          bit [31:0] mask = 32'($urandom_range(255, 1)) << (8 * ((w + g + s) % 4));
+          drain_ready_pct[s] = 100;
+          loads[s].push_back(push_load(s, 6'(w), mask, 1'b0));
+        end
+      end
+    end
+
+    // send half 0 of every second load once it is requested
+    for (int s = 0; s < SLICES; s++) next[s] = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all_requested = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        while (next[s] < loads[s].size() && loads[s][next[s]].requests_seen == 1) begin
+          if (next[s] % 2 == 1) begin
+            rlq_load load = loads[s][next[s]];
+            rlq_return early = link.take_half(load, load.lines[0], 0, cycle);
+            if (early == null) rlq_report::fail($sformatf("%s has no half 0 owed after its request", load.name()));
+            else inject_queue.push_back(early);
+          end
+          next[s]++;
+        end
+        all_requested &= next[s] == loads[s].size();
+      end
+    end while (!all_requested && waited < 3000);
+    wait_injected();
+    wait_cycles(10);
+
+    // every group and block taken
+    for (int s = 0; s < SLICES; s++) begin
+      if (next[s] != loads[s].size()) rlq_report::fail($sformatf("slice %0d made requests for %0d of %0d loads", s, next[s], loads[s].size()));
+      for (int w = 0; w < WARPS; w++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (board.group_owner[s][w][g] == null) rlq_report::fail($sformatf("slice %0d warp %0d group %0d not in flight", s, w, g));
+        end
+      end
+      for (int b = 0; b < BLOCKS; b++) begin
+        if (board.block_owner[s][b] == null) rlq_report::fail($sformatf("slice %0d block %0d unused with every group in flight", s, b));
+      end
+    end
+
+    // free each group of warp 0 by its last beat, then by the wake of a load with mask 0
+    for (int g = 0; g < GROUPS; g++) begin
+      rlq_report::note($sformatf("group_free: warp 0 group %0d returned and drained on every slice, the other groups waiting for returns", g));
+      for (int s = 0; s < SLICES; s++) begin
+        rlq_return own [$];
+        take_owed(loads[s][g], own);
+        foreach (own[i]) inject_queue.push_back(own[i]);
+      end
+      for (int s = 0; s < SLICES; s++) wait_finished(loads[s][g], 100);
+
+      rlq_report::note($sformatf("group_free: warp 0 group %0d taken and freed by a load with mask 0 on every slice", g));
+      for (int s = 0; s < SLICES; s++) zero[s] = push_load(s, 6'd0, 32'h0, 1'b0);
+      for (int s = 0; s < SLICES; s++) wait_finished(zero[s], 100);
+      if (g != 0) continue;
+
+      // take group 0 and its block again
+      for (int s = 0; s < SLICES; s++) again[s] = push_load(s, 6'd0, 32'h000000FF << (8 * (s % 4)), 1'b0);
+      for (int s = 0; s < SLICES; s++) begin
+        waited = 0;
+        while (again[s].requests_seen != 1 && waited < 100) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (again[s].requests_seen != 1 || again[s].group != loads[s][0].group || again[s].block != loads[s][0].block) begin
+          rlq_report::fail($sformatf("%s made %0d requests with group %0d block %0d, expected the freed group %0d block %0d",
+                                     again[s].name(), again[s].requests_seen, again[s].group, again[s].block,
+                                     loads[s][0].group, loads[s][0].block));
+        end
+      end
+    end
+
+    rlq_report::note("group_free: remaining returns, every load must complete");
+    return_mode = RETURN_RANDOM;
+    return_pct = 100;
+    collide_pct = 0;
+    waited = 0;
+    while (board.open_loads.sum() != 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      rlq_load stuck [$] = loads[s].find(load) with (!load.finished);
+      if (!again[s].finished) stuck.push_back(again[s]);
+      if (stuck.size() != 0) begin
+        rlq_report::fail($sformatf("%s in group %0d not complete %0d cycles after the remaining returns were released (open on slice %0d: %0d)",
+                                   stuck[0].name(), stuck[0].group, waited, s, stuck.size()));
+      end
+    end
+    if (board.open_loads.sum() == 0) rlq_report::note($sformatf("group_free: loads complete %0d cycles after the remaining returns were released", waited));
+    return_mode = saved_mode;
+    return_delay = saved_delay;
+    return_spread = saved_spread;
+  endtask
+
   // return whole loads as runs for one slice
   task automatic test_burst();
     real rate;
@@ -2689,7 +2807,10 @@ module rlq_tb;
       "virus": test_virus();
       "random": test_random();
       "oneline": test_oneline();
-      "burst": test_burst();
+      "burst": begin
+        test_group_free();
+        test_burst();
+      end
       "bist": test_bist();
       "bist_busy": test_bist_busy();
       "regs": begin

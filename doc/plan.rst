@@ -1175,8 +1175,12 @@ project's own scripts cover the rest.
      - Slice starting utilization 54%, channels between slices at most 12 um.
    * - IR maps
      - Static IR maps per rail at virus power.
+   * - Mutant proofs
+     - SBY (``abc pdr``) shows that a mutant which no bench run can catch
+       changes no output, with the macro pins compared only while enabled.
+       Each proof also runs on a mutant of the same logic that must fail.
 
-CI runs ``signoff run --only lock,design,bench``, the flow through global
+CI runs ``signoff run --only lock,design,bench``, the mutant proofs, the flow through global
 placement with ``signoff run --early`` on every level, and a check of the
 placed design against this floorplan and scan plan (utilization, keep-outs,
 pin sides per variant, macro orientation, chains, routing layers).

@@ -478,3 +478,4 @@ Records:
 * B9h, B9i, B9j: `Second and third ECO passes: clock balance and hold <slice-clock-balance.rst>`_
 * T14: `Top trial with the notch corner guard <top-trial-t14.rst>`_
 * T15, T16: `Top on the final slice views <top-final-views.rst>`_
+* V1: `Mutant survivors: a better test and two proofs <mutant-survivors.rst>`_

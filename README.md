@@ -85,18 +85,19 @@ LVS shorts; the top's IR drop on the shared lattice and the flat total;
 flat timing across the levels (review row L34); the four-state reset check
 on the final netlists of the top with its slices in place, which has run
 only on a synthesized top with placed slices; and the hand-off set of T16,
-which was not written. Two mutants of the top's draw survive without a
-better test (`rlq_group_counters` with `freed_gid == i` stuck at 1,
-`rlq_clock_gate` with `~rst_n` stuck at 0), and one of the slice's
-(`rlq_mbist` with `running` stuck at 1); the bars are met. The link return inputs' hold
+which was not written. Of the mutants that survived the sign-off's draws,
+one is now caught by the `burst` run, and two are shown equivalent by
+`make proofs` (SBY, one of them on a copy with 4 warps), which the top's
+draw (30 of 30, 19 of 20 caught) and the slices' draws still list (V1). The link return inputs' hold
 cells could be cut by clocking their capture registers earlier than the
 mean, which is not yet in the flow.
 
 ## Tools
 
 The project needs the tools of this machine kind: OpenROAD-flow-scripts with
-OpenROAD and Yosys (with `read_slang`), Verilator 5, KLayout, Python 3 with
-NumPy, rumur for the protocol models, and the `signoff` command, which is the
+OpenROAD and Yosys (with `read_slang`), Verilator 5, SBY with ABC for the
+mutant proofs, KLayout, Python 3 with NumPy, rumur for the protocol models,
+and the `signoff` command, which is the
 project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Use
@@ -112,6 +113,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top-cts`, `make top-route`, `make top-gds` | the top's clock trees, routing and GDS, from the slice views in `build/` |
 | `make bench`, `make mutants`, `make early` | `signoff run` on the sources, the mutants and the constraints of every level |
 | `make coverage` | line and branch coverage of all bench runs at every level |
+| `make proofs` | SBY proofs that the surviving mutants change no output, each beside a failing twin (about 2 minutes) |
 | `make signoff` | every level rebuilt to GDS, the full `signoff run` of each and the project's own checks (hours) |
 | `make check-power`, `make virus-activity` | the virus-to-sustained ratio on the whole block, and the block's virus dump, from the final netlists |
 | `make check-ir-total` | the top's drop plus the worst slice's drop per rail at 1.25 times the virus power, against 3% |

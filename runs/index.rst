@@ -449,6 +449,15 @@ each run gives the tool's own lines, the cause and what followed.
        spacing); the second's: 18 after iteration 10, 9 about a kept
        ingress clock net and 6 M3 markers at the grid's stacks
      - 55,116 cells; 55,264 after the second ECO
+   * - B9r
+     - B9j's flow rebuilt from an empty build folder
+     - north: sign-off, SIGNOFF PASS; east: second ECO route, unfinished
+     - +5.3 (north)
+     - 0.00 (north)
+     - +3.8 (north, FF)
+     - 0
+     - 0 (north)
+     - north's figures equal B9j's
 
 Records:
 
@@ -478,4 +487,5 @@ Records:
 * B9h, B9i, B9j: `Second and third ECO passes: clock balance and hold <slice-clock-balance.rst>`_
 * T14: `Top trial with the notch corner guard <top-trial-t14.rst>`_
 * T15, T16: `Top on the final slice views <top-final-views.rst>`_
+* B9r: `Slices rebuilt from an empty build folder <slice-rebuild.rst>`_
 * V1: `Mutant survivors: a better test and two proofs <mutant-survivors.rst>`_

@@ -22,7 +22,9 @@ spots). Runs and their records are in `runs/`.
 
 The design is not signed off, and no layout of the current top RTL exists.
 Both slices, whose RTL is unchanged, reach `SIGNOFF PASS` in run B9j (flow
-of commit `cdc40af`). The top's RTL now sets a slice's `BIST_STATUS` done
+of commit `cdc40af`). Rebuilt from an empty build folder (B9r), north
+reaches `SIGNOFF PASS` again with B9j's figures (commit `97dfa03`), and east
+had not finished its second ECO pass. The top's RTL now sets a slice's `BIST_STATUS` done
 bit at the edge that clears its busy bit (review row L35; the bench's
 `regs` run reads `BIST_STATUS` around eight staggered test ends), and the
 top's bumps share one 50 um lattice of 44 bumps per rail with an M9 mesh of

@@ -451,13 +451,23 @@ each run gives the tool's own lines, the cause and what followed.
      - 55,116 cells; 55,264 after the second ECO
    * - B9r
      - B9j's flow rebuilt from an empty build folder
-     - north: sign-off, SIGNOFF PASS; east: second ECO route, unfinished
-     - +5.3 (north)
-     - 0.00 (north)
-     - +3.8 (north, FF)
+     - north: sign-off, SIGNOFF PASS; east: sign-off, SIGNOFF PASS
+     - +5.3 (north), +0.3 (east)
+     - 0.00
+     - +3.8 (north, FF), +2.4 (east, FF)
      - 0
-     - 0 (north)
-     - north's figures equal B9j's
+     - 0
+     - both slices' figures equal B9j's
+   * - T17
+     - ``rlq_top`` of the current RTL and shared bump lattice, on north's
+       final views and east's views before its second ECO (trial)
+     - global route
+     - -3.2
+     - -0.006
+     - -0.2 (SS), -3.6 (FF)
+     - 0
+     - not run
+     - 53,879 cells
 
 Records:
 
@@ -488,4 +498,5 @@ Records:
 * T14: `Top trial with the notch corner guard <top-trial-t14.rst>`_
 * T15, T16: `Top on the final slice views <top-final-views.rst>`_
 * B9r: `Slices rebuilt from an empty build folder <slice-rebuild.rst>`_
+* T17: `Top trial on the current RTL and the shared bump lattice <top-trial-t17.rst>`_
 * V1: `Mutant survivors: a better test and two proofs <mutant-survivors.rst>`_

@@ -20,11 +20,14 @@ spots). Runs and their records are in `runs/`.
 
 ## Status
 
-The design is not signed off, and no layout of the current top RTL exists.
-Both slices, whose RTL is unchanged, reach `SIGNOFF PASS` in run B9j (flow
-of commit `cdc40af`). Rebuilt from an empty build folder (B9r), north
-reaches `SIGNOFF PASS` again with B9j's figures (commit `97dfa03`), and east
-had not finished its second ECO pass. The top's RTL now sets a slice's `BIST_STATUS` done
+The design is not signed off, and no routed layout of the current top RTL
+exists. Both slices, whose RTL is unchanged, reach `SIGNOFF PASS` in run
+B9j (flow of commit `cdc40af`), and again, rebuilt from an empty build
+folder with the same figures, in B9r (flow of commit `97dfa03`). A trial
+top of the current RTL and bump lattice, on north's final views and east's
+views before its second ECO pass, reached global route with no overflow,
+setup -3.2 ps and hold -0.2 ps (SS) and -3.6 ps (FF) in the flow's own
+figures (T17); it was not routed. The top's RTL now sets a slice's `BIST_STATUS` done
 bit at the edge that clears its busy bit (review row L35; the bench's
 `regs` run reads `BIST_STATUS` around eight staggered test ends), and the
 top's bumps share one 50 um lattice of 44 bumps per rail with an M9 mesh of
@@ -51,22 +54,22 @@ L10) and the spine's drop registers (L16).
 |---|---|---|---|
 | Sustained returns per cycle | at least 2.0 | 2.0, and 2.0 with every credit used at the contract's latest | bench `+test=sustained` |
 | Return to wake, uncontended | at most 7 cycles | 7 | bench `+test=latency` |
-| Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps, east +0.3 ps, sign-off, routed | B9j |
-| Slice hold at FF and SS, every mode | no negative slack | north +3.8 ps, east +2.4 ps at FF, sign-off, routed | B9j |
+| Slice setup at SS, 943 ps, every mode | no negative slack | north +5.3 ps, east +0.3 ps, sign-off, routed | B9j, B9r |
+| Slice hold at FF and SS, every mode | no negative slack | north +3.8 ps, east +2.4 ps at FF, sign-off, routed | B9j, B9r |
 | Top setup at SS, 943 ps | no negative slack | +5.4 ps in func and mbist (final flow reports and sign-off, T16 after its second ECO); -15.1 ps after extraction before the ECO | T16 |
 | Top hold at SS and FF | no negative slack | +6.1 ps at SS in every mode; -0.7 ps at FF at one endpoint, `u_ingress.g_entry[12].data[21]` (SI), in func, shift and mbist (sign-off, T16 after its second ECO) | T16 |
 | Flat timing across the levels | no negative slack in every mode at SS and FF | setup -62.2 ps at SS at the SM issue inputs into `u_slice_7` (flat view's later reference, review row L34), hold -7.1 ps (SS) and -3.2 ps (FF) into the slices' `return_valid` (`scripts/flat_timing.sh`) | T16, B9j |
-| Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.6 ps | B9j |
+| Clock pin slew at TT | at most 60 ps | north 37.3 ps, east 32.6 ps | B9j, B9r |
 | SLVT share | at most 25% | 10.2% over the top and eight slices | T8, B5, B6 |
 | Slice starting utilization | 54% | 54.2% at the floorplan, 58.8% (north) and 58.6% (east) final | B5, B6 |
 | Slice outline | 18,000 to 18,450 um2 | 18,333 um2 (135.401 um square) | B9 |
 | Channels between slices | at most 12 um | 4.1 (north) and 5.4 um (east) | T8 |
-| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.517%, VSS 0.508%; east VDD 0.546%, VSS 0.523% | B9j |
+| Static IR drop, slice share | 0.6% per rail at virus power | north VDD 0.517%, VSS 0.508%; east VDD 0.546%, VSS 0.523% | B9j, B9r |
 | Static IR drop, top share | 1.8% per rail at virus power | not measured on the shared bump lattice; about 1.75% (VDD) and 1.86% (VSS) (estimate, T11 scaled by a trial on placed slices); T11 read VDD 1.39%, VSS 1.37% with 88 bumps per rail | G6, T11 |
 | Static IR drop, flat top with the slices | at most 3% per rail at 1.25 times virus power | not measured on the shared bump lattice; T11 read VDD 2.356%, VSS 2.258% (`scripts/ir_total.py`, top plus worst slice) | T11, B8, B7 |
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
-| Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j |
+| Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j, B9r |
 | Top routing violations | none | 18 after the second ECO's ten router iterations: 9 about the kept clock net `clknet_0_u_ingress.g_entry[8].entry_clk`, 6 M3 markers at the grid's power stacks, 3 others (T16; its own route: 40) | T16 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
@@ -76,8 +79,8 @@ bench with twelve runs passing on the RTL (on the netlists of B9j and T16
 before the `regs` run took its sweep of BIST ends) and the mutant and
 coverage bars met in CI, constraints by mode at both levels, the power virus at the
 specification's issue rate with its ratio on the whole block (W5), both
-slices signed off (B9j) with scan shift and capture and the four-state reset
-passing on their final netlists (N5), and scan and memory BIST over all 80
+slices signed off (B9j, and rebuilt in B9r) with scan shift and capture and
+the four-state reset passing on their final netlists (N5, B9r), and scan and memory BIST over all 80
 macros on T16's final netlist (N6).
 
 Open, each with its figure in `signoff/pending` where a check measured it:

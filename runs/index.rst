@@ -468,6 +468,19 @@ each run gives the tool's own lines, the cause and what followed.
      - 0
      - not run
      - 53,879 cells
+   * - T18
+     - ``rlq_top`` of the current RTL and shared bump lattice, on both
+       slices' final views (B9r)
+     - detailed route; the ECO's first session
+     - -19.1 at global route; -3.9 after extraction; +5.4 after the ECO's
+       setup swaps
+     - -0.167 at global route; -0.007 after extraction
+     - +5.3 (SS), +5.0 (FF) at global route; -35.1 (SS), -25.5 (FF) after
+       extraction
+     - 8 after the last incremental global route (notch corner)
+     - 61 router violations after iteration 10, 45 of them M3 markers
+       against the grid's power stacks
+     - 55,253 cells
 
 Records:
 
@@ -499,4 +512,5 @@ Records:
 * T15, T16: `Top on the final slice views <top-final-views.rst>`_
 * B9r: `Slices rebuilt from an empty build folder <slice-rebuild.rst>`_
 * T17: `Top trial on the current RTL and the shared bump lattice <top-trial-t17.rst>`_
+* T18: `Top of the current RTL and the shared bump lattice <top-t18.rst>`_
 * V1: `Mutant survivors: a better test and two proofs <mutant-survivors.rst>`_

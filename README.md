@@ -20,21 +20,23 @@ spots). Runs and their records are in `runs/`.
 
 ## Status
 
-The design is not signed off, and no routed layout of the current top RTL
-exists. Both slices, whose RTL is unchanged, reach `SIGNOFF PASS` in run
-B9j (flow of commit `cdc40af`), and again, rebuilt from an empty build
-folder with the same figures, in B9r (flow of commit `97dfa03`). A trial
-top of the current RTL and bump lattice, on north's final views and east's
-views before its second ECO pass, reached global route with no overflow,
-setup -3.2 ps and hold -0.2 ps (SS) and -3.6 ps (FF) in the flow's own
-figures (T17); it was not routed. The top's RTL now sets a slice's `BIST_STATUS` done
-bit at the edge that clears its busy bit (review row L35; the bench's
-`regs` run reads `BIST_STATUS` around eight staggered test ends), and the
-top's bumps share one 50 um lattice of 44 bumps per rail with an M9 mesh of
-both rails (L36), which a trial on placed slices puts at about 1.75% (VDD)
-and 1.86% (VSS) of top drop against the top's share of 1.8% (estimate, G6).
-The top is to be built again from both. Every top figure below is of T16, built from the
-previous RTL and bump plan on B9j's views, and the figures of earlier runs
+The design is not signed off. Both slices, whose RTL is unchanged, reach
+`SIGNOFF PASS` in run B9j (flow of commit `cdc40af`), and again, rebuilt
+from an empty build folder with the same figures, in B9r (flow of commit
+`97dfa03`). The top's RTL sets a slice's `BIST_STATUS` done bit at the
+edge that clears its busy bit (review row L35; the bench's `regs` run
+reads `BIST_STATUS` around eight staggered test ends), and the top's bumps
+share one 50 um lattice of 44 bumps per rail with an M9 mesh of both rails
+(L36). The top of this RTL and lattice has been built on both slices'
+final views through detailed routing (T18, flow of commit `93bb75b`): 61
+router violations after ten iterations, 45 of them M3 markers against the
+grid's power stacks, and after extraction setup -3.9 ps, which the ECO's
+threshold swaps take to +5.4 ps, and hold -35.1 ps (SS) and -25.5 ps (FF)
+in the flow's own figures. Its ECO, final database, GDS and sign-off, its
+IR drop and the flat total, and the final-netlist checks of the top have
+not run; a trial on placed slices puts the top's drop at about 1.75% (VDD)
+and 1.86% (VSS) against the top's share of 1.8% (estimate, G6). Every other top figure
+below is of T16, built from the previous RTL and bump plan on B9j's views, and the figures of earlier runs
 that no later build measured carry their run names. T16's final database
 (its second ECO, flow of commit `ed91a8a` with its reroute rounds turned
 off, which commit `462cf44` makes the flow) has 18 router violations, meets
@@ -70,7 +72,7 @@ L10) and the spine's drop registers (L16).
 | Virus to sustained power | at least 1.3 on the whole block | 1.701 (top's own cells 1.593, slices 1.826) | W5 |
 | Line and branch coverage | at least 90% | slices 100% and 100%, top 99.5% and 99.0% | CI |
 | Slice DRC and LVS | clean | pass (sign-off decks), routing clean, both variants | B9j, B9r |
-| Top routing violations | none | 18 after the second ECO's ten router iterations: 9 about the kept clock net `clknet_0_u_ingress.g_entry[8].entry_clk`, 6 M3 markers at the grid's power stacks, 3 others (T16; its own route: 40) | T16 |
+| Top routing violations | none | 18 after the second ECO's ten router iterations: 9 about the kept clock net `clknet_0_u_ingress.g_entry[8].entry_clk`, 6 M3 markers at the grid's power stacks, 3 others (T16; its own route: 40); the current top's route, before its ECO: 61, 45 of them M3 markers at the grid's power stacks (T18) | T16, T18 |
 | Group count G | 2 to 4, nearest 22,000 cells | G = 2 (21,755 synthesized cells with the gated counters) | B9 |
 
 Closed: the specification and review table, both protocol models (`make
@@ -84,7 +86,7 @@ the four-state reset passing on their final netlists (N5, B9r), and scan and mem
 macros on T16's final netlist (N6).
 
 Open, each with its figure in `signoff/pending` where a check measured it:
-the top built from the current RTL and bump lattice, and its sign-off;
+the ECO, GDS and sign-off of the top built from the current RTL and bump lattice (T18, routed, 61 router violations);
 T16's hold miss at FF, port skew, clock pin slew, router violations and
 LVS shorts; the top's IR drop on the shared lattice and the flat total;
 flat timing across the levels (review row L34); the four-state reset check

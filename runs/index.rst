@@ -471,12 +471,13 @@ each run gives the tool's own lines, the cause and what followed.
    * - T18
      - ``rlq_top`` of the current RTL and shared bump lattice, on both
        slices' final views (B9r)
-     - detailed route; the ECO's first session
-     - -19.1 at global route; -3.9 after extraction; +5.4 after the ECO's
-       setup swaps
+     - detailed route; the ECO's repair session (its route unfinished)
+     - -19.1 at global route; -3.9 after extraction; +5.2 after the ECO's
+       swaps and delay cells, before their route
      - -0.167 at global route; -0.007 after extraction
      - +5.3 (SS), +5.0 (FF) at global route; -35.1 (SS), -25.5 (FF) after
-       extraction
+       extraction; +4.2 (SS), +4.0 (FF) after the ECO's 207 delay cells,
+       before their route
      - 8 after the last incremental global route (notch corner)
      - 61 router violations after iteration 10, 45 of them M3 markers
        against the grid's power stacks

@@ -91,9 +91,21 @@ read the extracted route::
     eco: after setup swaps: setup WNS 5.4 ps TNS 0.0 ps at slow, hold WNS -35.1 ps at slow and -25.5 ps at fast, 55253 cells, 5707 hold buffers
 
 Setup after extraction was 15 ps better than at global route, and the
-threshold swaps met it with 22 resized cells. The session then went on
-with clock-cell swaps on the short hold paths (worst at
-``u_ingress.g_entry[4].data[90]`` SI, -24.6 ps).
+threshold swaps met it with 22 resized cells. The session then mended
+hold (worst at first ``u_ingress.g_entry[4].data[90]`` SI, -24.6 ps after
+the hold swaps) in 3,742 s::
+
+    eco: 60 cells swapped to LVT on short hold paths
+    eco: 66 clock cells swapped to SLVT
+    eco: after clock swaps: setup WNS 5.2 ps TNS 0.0 ps at slow, hold WNS -29.0 ps at slow and -16.3 ps at fast, 55253 cells, 5707 hold buffers
+    eco: 207 delay cells added on short hold paths in 2 rounds
+    eco: after hold cells: setup WNS 5.2 ps TNS 0.0 ps at slow, hold WNS 4.2 ps at slow and 4.0 ps at fast, 55460 cells, 5914 hold buffers
+    eco: 411 nets changed by the delay cells, 35 nets at 61 route markers, 239 wires taken off
+    eco: 446 nets to route in detail
+
+These are the flow's figures on the placed ECO, before the 446 nets are
+routed again; ``5_4_eco_repair.odb`` is kept. The ECO's route had started
+when the session ended and did not finish.
 
 Not run or not settled
 ----------------------
@@ -103,8 +115,8 @@ Not run or not settled
   markers at the grid's power stacks are about seven times T16's count,
   and their cause (the stacks of the M9 mesh of both rails, or the
   router's access to the M3 tracks beside them) has not been looked into.
-* The ECO's hold repair and its route, the final database, the GDS and
+* The ECO's route, the final database, the GDS and
   the top's sign-off, its IR drop on the shared lattice, the flat total,
   flat timing and the final-netlist checks of the top had not run by the
-  end of the session. The databases of every stage through fill are kept
-  in the build folder.
+  end of the session. The databases of every stage through the ECO's
+  first session are kept in the build folder.

@@ -30,9 +30,11 @@ share one 50 um lattice of 44 bumps per rail with an M9 mesh of both rails
 (L36). The top of this RTL and lattice has been built on both slices'
 final views through detailed routing (T18, flow of commit `93bb75b`): 61
 router violations after ten iterations, 45 of them M3 markers against the
-grid's power stacks, and after extraction setup -3.9 ps, which the ECO's
-threshold swaps take to +5.4 ps, and hold -35.1 ps (SS) and -25.5 ps (FF)
-in the flow's own figures. Its ECO, final database, GDS and sign-off, its
+grid's power stacks, and after extraction setup -3.9 ps and hold -35.1 ps
+(SS) and -25.5 ps (FF), which the ECO's swaps and 207 delay cells take to
+setup +5.2 ps and hold +4.2 ps (SS) and +4.0 ps (FF) before their 446 nets
+are routed again, in the flow's own figures. The ECO's route, the final
+database, GDS and sign-off, its
 IR drop and the flat total, and the final-netlist checks of the top have
 not run; a trial on placed slices puts the top's drop at about 1.75% (VDD)
 and 1.86% (VSS) against the top's share of 1.8% (estimate, G6). Every other top figure
